@@ -1,0 +1,143 @@
+===============================
+Latur-SC integration notes
+===============================
+
+Latur-SC is the oblique-plane scan converter of the 3D ultrasound SoC. The
+chip carries three instances of the hardened block ``latur_sc``, one for each
+displayed orthogonal plane. Each instance abuts the volume-interface block on
+its south edge. These notes give what you need to place, connect, clock,
+power and time the block at the chip level. The ports and their protocol are
+specified in the Latur-SC interface specification.
+
+Outline and pins
+================
+
+The block is a rectangle with an aspect ratio of 1.4 and its long edge south.
+The planned size gives a core of about 192 x 137 um, as the Latur-SC
+specification derives in its section Floorplan. The outline is fixed at RTL
+freeze from the measured area, and the LEF of the hand-off gives the final
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Edge
+     - Pins
+     - Content
+   * - south
+     - 172
+     - ``s_axis_*`` and ``m_axis_*``, in the volume-interface block's order
+   * - west
+     - 19
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - north, east
+     - none
+     -
+
+The south-edge order is the agreed pin list of the interface specification,
+section Pins. With 172 pins on an edge of about 192 um, the pins sit about
+1.1 um apart. They line up with the volume-interface block's pins, so the
+connection is a short abutted route.
+
+Clocking
+========
+
+``clk`` is the only functional clock. It runs at 1.125 GHz (889 ps) in mode
+``func`` and at 100 MHz in mode ``shift``. The block's clock tree starts at
+the west-edge ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Budget
+     - Value
+   * - ``s_axis`` inputs and ``rst_n``, input delay
+     - 330 ps (37% of the period)
+   * - ``s_axis_tready`` and ``m_axis`` outputs, output delay
+     - 355 ps (40% of the period)
+   * - scan ports in ``shift``, input and output delay
+     - 3.0 ns
+   * - setup and hold uncertainty
+     - 27 ps and 8 ps
+
+The port budgets are counted from the mean arrival of the block's clock at
+its registers, so the volume-interface block must be timed against that
+arrival. Both budgets are short because the neighbour abuts. The timing views
+of the hand-off carry the block's own insertion delay.
+
+The block clocks its SRAM clock pins about 40 ps earlier than its other
+registers. The macro's hold time of 50 ps at every corner would otherwise need
+one or two hold buffers on each of the 592 SRAM inputs. This skew stays inside
+the block and does not change any port timing. The SRAM macro has only a
+typical timing view, so every figure that rests on it is an estimate.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low. Drive it from a register on ``clk``,
+so that it meets the 330 ps input budget. The block has no reset synchronizer
+of its own. Hold it low for at least 8 cycles.
+
+``rst_n`` is ANDed into ``s_axis_tready`` and ``m_axis_tvalid`` after their
+registers, so that no beat changes hands during reset. This path from
+``rst_n`` to both outputs is timed with the input and the output budget
+together. The volume-interface block need not be reset with Latur-SC, because
+the block recovers at the next full configuration packet that brings its own
+tile.
+
+Scan
+====
+
+Eight scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``. Hold
+``scan_en`` at 0 in functional operation. In mode ``shift`` it enables the
+chains and opens every clock gate of the block. The chains are built from
+SDFH flip-flops, whose output is inverted, so the chains invert.
+
+Power
+=====
+
+The block's own grid uses M1 rails, M5 and M6 straps and M7 supply pins for
+``VDD`` and ``VSS``. M8 and M9 belong to the chip's grid, which feeds the
+block where the chip's M8 straps cross the block's M7 pins.
+
+The static IR drop is limited to 3% per rail, and the drops of the block and
+the chip add. The limit is therefore shared between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Parameter
+     - Value
+   * - Static IR drop, whole path
+     - 3% per rail
+   * - Block's grid, fed at the M8 crossings
+     - 2% per rail
+   * - Left for the chip's own straps
+     - 1% per rail
+   * - Chip M8 strap pitch, ``m8_strap_pitch_um``
+     - to be filled from the chip floorplan
+   * - Power of each SRAM macro, assumed
+     - 5 mW (40 mW for the eight macros)
+
+The block's IR analysis feeds each rail only at the crossings of its M7 pins
+with M8 straps at the pitch ``m8_strap_pitch_um``. If the chip's straps are
+laid out at a wider pitch, the block's figure no longer holds and the
+analysis must be repeated with that pitch.
+
+Routing layers
+==============
+
+The block routes its signals on M1 to M7, and its own grid uses M1, M5, M6 and
+M7. M8 and M9 belong to the chip's power grid, and the block places nothing on
+them.
+
+Hand-off
+========
+
+The block is delivered with its routed database, GDS, LEF, Liberty, final
+netlist, SPEF and SDC, and with timing and IR reports at the slow and the fast
+corner. A short note from the routed database gives the gather network's wire
+length and its track use by layer in the centre region.
