@@ -1,0 +1,14 @@
+// Full adder
+
+module latur_sc_full_adder (
+    input  logic a,
+    input  logic b,
+    input  logic c,
+    output logic sum,
+    output logic carry
+);
+
+  assign sum = a ^ b ^ c;
+  assign carry = (a & b) | (a & c) | (b & c);
+
+endmodule
