@@ -1,0 +1,96 @@
+{
+  "top": "latur_sc",
+  "files": [
+    "rtl/latur_sc.sv",
+    "rtl/latur_sc_address_stage.sv",
+    "rtl/latur_sc_atan_base_rom.sv",
+    "rtl/latur_sc_atan_delta_rom.sv",
+    "rtl/latur_sc_clock_gate.sv",
+    "rtl/latur_sc_compressor_4_2.sv",
+    "rtl/latur_sc_config_decoder.sv",
+    "rtl/latur_sc_dadda_multiplier.sv",
+    "rtl/latur_sc_dadda_squarer.sv",
+    "rtl/latur_sc_dadda_tree.sv",
+    "rtl/latur_sc_delay_line.sv",
+    "rtl/latur_sc_front_end.sv",
+    "rtl/latur_sc_full_adder.sv",
+    "rtl/latur_sc_gather.sv",
+    "rtl/latur_sc_half_adder.sv",
+    "rtl/latur_sc_interpolator.sv",
+    "rtl/latur_sc_job_control.sv",
+    "rtl/latur_sc_job_queue.sv",
+    "rtl/latur_sc_leading_zeros.sv",
+    "rtl/latur_sc_mapper.sv",
+    "rtl/latur_sc_output_packer.sv",
+    "rtl/latur_sc_prefix_adder.sv",
+    "rtl/latur_sc_recip_seed_rom.sv",
+    "rtl/latur_sc_skid_buffer.sv",
+    "rtl/latur_sc_sqrt_recip_rom.sv",
+    "rtl/latur_sc_sqrt_seed_rom.sv",
+    "rtl/latur_sc_sram.sv",
+    "rtl/latur_sc_start_position.sv",
+    "rtl/latur_sc_stream_input.sv",
+    "rtl/latur_sc_tile_buffer.sv",
+    "rtl/latur_sc_tile_loader.sv",
+    "rtl/latur_sc_walker.sv",
+    "rtl/latur_sc_write_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "latur_sc_tb",
+    "files": [
+      "tb/latur_sc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+case=workload +measure",
+      "+case=random +seed=1 +gaps=25 +backpressure=25",
+      "+case=random +seed=2 +gaps=50 +backpressure=60",
+      "+case=halves +seed=3 +stall_long=800",
+      "+case=edges +seed=4 +gaps=10 +backpressure=30",
+      "+case=malformed +seed=5 +gaps=20 +backpressure=20",
+      "+case=reset_mid.a +after=reset_mid.b +reset=mid +reset_beat=end +seed=6",
+      "+case=reset_clean.a +after=reset_clean.b +reset=mid +reset_beat=end +seed=7 +gaps=20 +backpressure=20",
+      "+case=random +after=reset_clean.b +reset=mid +seed=8 +gaps=30 +backpressure=40",
+      "+case=reset_mid.a +after=reset_mid.b +reset=held_in +seed=9 +stall_long=300",
+      "+case=reset_mid.a +after=reset_mid.b +reset=held_out +seed=10 +backpressure=50"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/latur_sc_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/latur_sc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_lane_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
