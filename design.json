@@ -63,7 +63,8 @@
       "+case=random +seed=1 +gaps=25 +backpressure=25",
       "+case=random +seed=2 +gaps=50 +backpressure=60",
       "+case=halves +seed=3 +stall_long=800",
-      "+case=edges +seed=4 +gaps=10 +backpressure=30",
+      "+case=edges +seed=4 +gaps=10 +backpressure=30 +pause_beat=1029 +pause=600 +hold_limit=2",
+      "+case=geometry +seed=11 +backpressure=90",
       "+case=malformed +seed=5 +gaps=20 +backpressure=20",
       "+case=reset_mid.a +after=reset_mid.b +reset=mid +reset_beat=end +seed=6",
       "+case=reset_clean.a +after=reset_clean.b +reset=mid +reset_beat=end +seed=7 +gaps=20 +backpressure=20",

@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from latur_sc_model import (PIXELS_PER_BEAT, TAG_FULL, TAG_RECT, Geometry, Plane, Rectangle,  # noqa: E402
-                            StreamModel, config_header, full_packet, map_pixel, rect_packet,
-                            tile_packet)
+                            StreamModel, arctangent, config_header, full_packet, map_pixel, reciprocal,
+                            rect_packet, tile_packet)
 from reference_set import (ANGLE_OFFSET, ANGLE_SCALE, BENCH_WINDOWS, POSITION_ONE, check_cut,  # noqa: E402
                            cut_window, plane_stream, random_sample, reference_geometry,
                            reference_planes, reference_sample, tile_origin)
@@ -218,10 +218,55 @@ def index_edge_jobs(geometry):
     return beats
 
 
+# Tile loads under reads, and an input pause
+
+PAUSE_BEAT = 4 + 512 + 1 + 512
+
+
+def range_walk_plane(rows):
+    """Pixels 16 samples apart along range at 7.5 mod 16, so that each reads two new words in all eight banks.
+
+    A step of one range word would let read reuse serve half of the banks.
+    """
+    geometry = reference_geometry()
+    left = -round(0.4 * POSITION_ONE)
+    step = round(0.6 * POSITION_ONE / rows)
+    return Plane(geometry, (left, 0, round(7.5 * POSITION_ONE)), (0, 0, 16 * POSITION_ONE), (step, 0, 0))
+
+
+def check_range_walk(plane, rectangle):
+    for row in range(rectangle.first_row, rectangle.first_row + rectangle.height):
+        for column in range(rectangle.first_column, rectangle.first_column + rectangle.width):
+            m = map_pixel(*plane.position(column, row), plane.geometry, 28, 28)
+            assert m["in_tile"] and m["range"] % 8 == 7, (column, row)
+
+
+def load_overlap_jobs():
+    """Two short jobs, a pause in which they end, then long reads while the next tiles load."""
+    rows = 240
+    plane = range_walk_plane(rows)
+    walk = Rectangle(0, 0, 8, rows)
+    check_range_walk(plane, walk)
+    beats = []
+
+    # Two short jobs on both halves, with the pause after the second tile
+    beats += job(Rectangle(0, 0, 8, 8), 28, 28, 0, plane, random_sample(500))
+    beats += job(Rectangle(0, 120, 8, 2), 28, 28, 0, None, random_sample(501))
+    assert len(beats) == PAUSE_BEAT
+
+    # Reuse after the pause, read while the other half loads
+    beats += job(walk, 28, 28, 1)
+    beats += job(walk, 28, 28, 0, None, random_sample(502))
+
+    # This tile waits for the reuse job to release its half
+    beats += job(Rectangle(0, 60, 8, 16), 28, 28, 0, None, random_sample(503))
+    return beats
+
+
 def case_edges():
     geometry = reference_geometry()
     plane = constant_depth_plane()
-    beats = []
+    beats = load_overlap_jobs()
 
     # Normal job, then wholly outside jobs with and without a tile
     beats += job(Rectangle(134, 134, 29, 29), 28, 28, 0, plane)
@@ -294,7 +339,326 @@ def case_edges():
     return beats
 
 
+# Mapper arithmetic in a small volume
+
+SMALL_COUNTS = (8, 8, 128)
+ANGLE_LIMIT = (SMALL_COUNTS[0] - 1) * 64
+RANGE_LIMIT = (SMALL_COUNTS[2] - 1) * 64
+SCALE_MAX = 0xFFFF
+OFFSET_MIN = -(1 << 15)
+OFFSET_MAX = (1 << 15) - 1
+UNIT_GEOMETRY = Geometry(0, 0, 0, 0, 0, 0, 0, 0, 0)
+GEOMETRY_PIXELS = 20000
+
+
+def scale_free(plane, rectangle):
+    """Angles and root term of every usable pixel, before scales and offsets."""
+    values = []
+    for row in range(rectangle.first_row, rectangle.first_row + rectangle.height):
+        for column in range(rectangle.first_column, rectangle.first_column + rectangle.width):
+            m = map_pixel(*plane.position(column, row), UNIT_GEOMETRY, 0, 0)
+            if m["near"] and m["zpos"] and not m["overx"] and not m["overy"]:
+                values.append((m["angle_x"], m["angle_y"], m["r1"] << m["k"]))
+    return values
+
+
+def fit_axis(values, limit, shift, rng, widest=False):
+    """Scale and offset that map most values, as (value * scale >> shift) + offset, into [0, limit)."""
+    values = sorted(values)
+    trim = 0 if widest else rng.choice((0, 0, 0, len(values) // 10))
+    low = values[trim]
+    high = values[len(values) - 1 - trim]
+    scale = min(SCALE_MAX, ((limit - 2) << shift) // max(high - low, 1))
+    if not widest:
+        scale = max(1, round(scale * rng.uniform(0.3, 1.0)))
+    while True:
+        first = (low * scale) >> shift
+        last = (high * scale) >> shift
+        offset = rng.randint(0, max(0, limit - 1 - (last - first))) - first
+        if OFFSET_MIN <= offset <= OFFSET_MAX:
+            return scale, offset
+        scale = max(1, scale * 3 // 4)
+
+
+def fitted_plane(origin, column_step, row_step, rectangle, rng, widest=False):
+    """Plane with scales and offsets fitted to the pixels of its rectangle."""
+    plane = Plane(UNIT_GEOMETRY, origin, column_step, row_step)
+    values = scale_free(plane, rectangle)
+    if not values:
+        geometry = Geometry(rng.randint(1, SCALE_MAX), rng.randint(OFFSET_MIN, OFFSET_MAX),
+                            rng.randint(1, SCALE_MAX), rng.randint(OFFSET_MIN, OFFSET_MAX),
+                            rng.randint(1, SCALE_MAX), rng.randint(OFFSET_MIN, OFFSET_MAX), *SMALL_COUNTS)
+    else:
+        beam = fit_axis([value[0] for value in values], ANGLE_LIMIT, 19, rng, widest)
+        elev = fit_axis([value[1] for value in values], ANGLE_LIMIT, 19, rng, widest)
+        distance = fit_axis([value[2] for value in values], RANGE_LIMIT, 32, rng)
+        geometry = Geometry(beam[0], beam[1], elev[0], elev[1], distance[0], distance[1], *SMALL_COUNTS)
+    return Plane(geometry, origin, column_step, row_step)
+
+
+def raw_vector(vector):
+    return tuple(round(value * POSITION_ONE) for value in vector)
+
+
+def random_direction(rng, length):
+    while True:
+        vector = tuple(rng.uniform(-1, 1) for _ in range(3))
+        size = norm(vector)
+        if 0.1 < size <= 1:
+            return tuple(value * length / size for value in vector)
+
+
+def geometry_plane(kind, rng):
+    """Origin and steps of one random plane, with the rectangle placed at a random start."""
+    rectangle = Rectangle(rng.randint(0, 3000), rng.randint(0, 3000), rng.randint(3, 24), rng.randint(1, 10))
+    if kind == "spread":
+        # Wide jumps over the whole volume, from near the apex to 1024 units deep
+        depth = 2 ** rng.uniform(-8, 10)
+        centre = (rng.uniform(-1.8, 1.8) * depth, rng.uniform(-1.8, 1.8) * depth, depth)
+        column_step = random_direction(rng, depth * 2 ** rng.uniform(-7, -1.5))
+        row_step = random_direction(rng, depth * 2 ** rng.uniform(-7, -1.5))
+    elif kind == "ray":
+        # Steps along one ray with a small sideways step, so the angles span little
+        depth = 2 ** rng.uniform(-4, 9.9)
+        ray = (rng.uniform(-2.0, 2.0), rng.uniform(-2.0, 2.0), 1.0)
+        centre = tuple(value * depth for value in ray)
+        column_step = tuple(value * depth * rng.uniform(0.01, 0.05) for value in ray)
+        row_step = random_direction(rng, depth * 2 ** rng.uniform(-12, -7))
+    elif kind == "apex":
+        # Positions of a few raw units, where the depth has many leading zeros
+        centre = (rng.randint(-40, 40) / POSITION_ONE, rng.randint(-40, 40) / POSITION_ONE,
+                  rng.randint(1, 60) / POSITION_ONE)
+        column_step = tuple(rng.randint(-5, 5) / POSITION_ONE for _ in range(3))
+        row_step = tuple(rng.randint(-5, 5) / POSITION_ONE for _ in range(3))
+    elif kind == "apex_ray":
+        # Whole raw multiples of one short ray, so the ratio stays fixed while the depth has few bits
+        depth = rng.randint(2, 4)
+        ray = (rng.randint(1 - 2 * depth, 2 * depth - 1), rng.randint(1 - 2 * depth, 2 * depth - 1), depth)
+        start = rng.randint(1, 12)
+        centre = tuple(value * start / POSITION_ONE for value in ray)
+        column_step = tuple(value / POSITION_ONE for value in ray)
+        row_step = tuple(value * rng.randint(1, 3) / POSITION_ONE for value in ray)
+    elif kind == "far":
+        # One coordinate near +-1024 units, stepping across the near limit
+        axis = rng.randrange(3)
+        depth = rng.uniform(400, 1023.9)
+        centre = [rng.uniform(-1.5, 1.5) * depth, rng.uniform(-1.5, 1.5) * depth, depth]
+        centre[axis] = rng.choice((-1, 1)) * (1024 - rng.uniform(0, 2)) if axis < 2 else 1024 - rng.uniform(0, 2)
+        column_step = [0.0, 0.0, 0.0]
+        column_step[axis] = rng.uniform(0.05, 0.4) * (1 if centre[axis] > 0 else -1)
+        row_step = random_direction(rng, rng.uniform(1, 20))
+    else:
+        # Ratios across 2 and depths across zero
+        depth = 2 ** rng.uniform(-6, 8)
+        centre = (rng.choice((-2, 2)) * depth, rng.uniform(-2.1, 2.1) * depth, depth)
+        column_step = (rng.uniform(-0.1, 0.1) * depth, rng.uniform(-0.3, 0.3) * depth, 0)
+        row_step = (0, 0, -depth * rng.uniform(0.15, 0.4))
+    middle_column = rectangle.first_column + rectangle.width // 2
+    middle_row = rectangle.first_row + rectangle.height // 2
+    origin = tuple(c - middle_column * u - middle_row * v for c, u, v in zip(centre, column_step, row_step))
+    return raw_vector(origin), raw_vector(column_step), raw_vector(row_step), rectangle
+
+
+def angle_table():
+    """First ratio that gives each arctangent magnitude."""
+    table = {}
+    for ratio in range(1 << 17):
+        table.setdefault(arctangent(ratio, False), ratio)
+    return table
+
+
+def lateral_for_ratio(ratio, depth):
+    """Lateral magnitude whose ratio to the given depth is exactly the given value."""
+    p, _, _, _, _, y1 = reciprocal(depth)
+    lateral = ((ratio << (p + 2)) + y1 - 1) // y1
+    while (lateral * y1) >> (p + 2) < ratio:
+        lateral += 1
+    assert (lateral * y1) >> (p + 2) == ratio
+    return lateral
+
+
+def product_edge_jobs(rng):
+    """Rows whose angle times scale has low 19 bits of 0, 1 or 2, for the floor of both signs."""
+    angles = angle_table()
+    magnitudes = sorted(angles)
+    depth = 1 << 20
+    beats = []
+    for axis in (0, 1):
+        for residue in (0, 1, 2):
+            for negative in (False, True):
+                for _ in range(4):
+                    while True:
+                        magnitude = rng.choice(magnitudes)
+                        if residue == 0:
+                            zeros = (magnitude & -magnitude).bit_length() - 1
+                            if magnitude == 0 or zeros < 4:
+                                continue
+                            scale = (1 << (19 - zeros)) * rng.randrange(1, 1 << (zeros - 3), 2)
+                        elif residue == 1:
+                            if magnitude % 2 == 0:
+                                continue
+                            scale = pow(magnitude, -1, 1 << 19)
+                        else:
+                            if magnitude % 4 != 2:
+                                continue
+                            scale = pow(magnitude // 2, -1, 1 << 18) + rng.choice((0, 1 << 18))
+                        if 0 < scale <= SCALE_MAX and (magnitude * scale) % (1 << 19) == residue:
+                            break
+                    lateral = lateral_for_ratio(angles[magnitude], depth)
+                    lateral = -lateral if negative else lateral
+                    other = rng.randint(-depth, depth)
+                    origin = [other, other, depth]
+                    origin[axis] = lateral
+                    column_step = [0, 0, 0]
+                    column_step[1 - axis] = rng.randint(200, 3000)
+                    rectangle = Rectangle(0, 0, rng.randint(4, 8), 1)
+                    plane = fitted_plane(tuple(origin), tuple(column_step), (0, 0, 0), rectangle, rng)
+                    geometry = plane.geometry.as_dict()
+                    product = (-magnitude if negative else magnitude) * scale
+                    offset = rng.randint(64, 384) - (product >> 19)
+                    if axis == 0:
+                        geometry["beam_scale"] = scale
+                        geometry["beam_offset"] = offset
+                    else:
+                        geometry["elev_scale"] = scale
+                        geometry["elev_offset"] = offset
+                    plane = Plane(Geometry(**geometry), plane.origin, plane.column_step, plane.row_step)
+                    beats += full_packet(plane, rectangle, 0, 0, 1)
+    return beats
+
+
+def newton_edge_depths(count):
+    """Depths at which m17 * y0 falls just short of a multiple of 2^15, so that e18 is at its rounding edge."""
+    depths = []
+    depth = (1 << 18) + 12345
+    while len(depths) < count:
+        p, mz, y0, _, _, _ = reciprocal(depth)
+        if (((mz >> 6) * y0) % (1 << 15)) >= (1 << 15) - 64:
+            depths.append(depth)
+            depth += 40000
+        depth += 1
+    return depths
+
+
+def newton_edge_jobs(rng):
+    """Rows at ratios near 1, at depths where e18 is at its rounding edge, at the largest scale that fits."""
+    beats = []
+    for depth in newton_edge_depths(24):
+        axis = rng.randrange(2)
+        origin = [rng.randint(-depth // 4, depth // 4), rng.randint(-depth // 4, depth // 4), depth]
+        origin[axis] = round(rng.uniform(0.8, 1.2) * depth) * rng.choice((-1, 1))
+        column_step = [0, 0, 0]
+        column_step[axis] = max(1, round(0.003 * depth))
+        rectangle = Rectangle(0, 0, 32, 1)
+        plane = fitted_plane(tuple(origin), tuple(column_step), (0, 0, 0), rectangle, rng, widest=True)
+        beats += full_packet(plane, rectangle, 0, 0, 1)
+    return beats
+
+
+def step_edge_scale(angle, above, rng):
+    """Scale of at least 2^15 that puts angle * scale just above, or just below, a whole index step."""
+    while True:
+        scale = rng.randint(1 << 15, SCALE_MAX)
+        remainder = (angle * scale) % (1 << 19)
+        if (above and 0 < remainder < 1 << 15) or (not above and remainder > (1 << 19) - (1 << 15)):
+            return scale
+
+
+def small_depth_jobs(rng, deepest):
+    """Single pixels at every lateral raw value with a ratio below 2, at depths of a few raw units.
+
+    Each pixel is sent twice, with both scaled angles just above and then just below a whole index
+    step, so that an angle one unit off changes the index.
+    """
+    beats = []
+    for depth in range(1, deepest + 1):
+        for lateral in range(1, 2 * depth):
+            origin = (lateral * rng.choice((-1, 1)), lateral * rng.choice((-1, 1)), depth)
+            m = map_pixel(*origin, UNIT_GEOMETRY, 0, 0)
+            rectangle = Rectangle(0, 0, 1, 1)
+            plane = fitted_plane(origin, (0, 0, 0), (0, 0, 0), rectangle, rng, widest=True)
+            for above in (True, False):
+                geometry = plane.geometry.as_dict()
+                for key, angle in (("beam", m["angle_x"]), ("elev", m["angle_y"])):
+                    scale = step_edge_scale(angle, above, rng)
+                    geometry[key + "_scale"] = scale
+                    geometry[key + "_offset"] = rng.randint(64, 384) - ((angle * scale) >> 19)
+                edge_plane = Plane(Geometry(**geometry), origin, (0, 0, 0), (0, 0, 0))
+                beats += full_packet(edge_plane, rectangle, 0, 0, 1)
+    return beats
+
+
+def apex_ray_jobs(rng):
+    """Rows of whole multiples of short rays below a depth of 32 raw units, at the largest scale that fits."""
+    beats = []
+    for depth in (1, 1, 2, 2, 2, 3, 3, 3, 3):
+        ray = (rng.randint(1 - 2 * depth, 2 * depth - 1), rng.randint(1 - 2 * depth, 2 * depth - 1), depth)
+        rectangle = Rectangle(1, 0, 31 // depth, 1)
+        plane = fitted_plane((0, 0, 0), ray, (0, 0, 0), rectangle, rng, widest=True)
+        beats += full_packet(plane, rectangle, 0, 0, 1)
+    return beats
+
+
+def case_geometry():
+    rng = random.Random(20261225)
+    beats = []
+    kinds = ["spread"] * 7 + ["ray"] * 5 + ["apex"] * 3 + ["apex_ray"] * 4 + ["far"] * 2 + ["steep"] * 2
+    pixels = 0
+    tiles = 0
+    packets = 0
+    while pixels < GEOMETRY_PIXELS:
+        # Load a new tile of random samples now and then
+        reuse = int(packets % 60 != 0)
+        kind = rng.choice(kinds)
+        origin, column_step, row_step, rectangle = geometry_plane(kind, rng)
+        plane = fitted_plane(origin, column_step, row_step, rectangle, rng, kind == "apex_ray")
+        beats += job(rectangle, 0, 0, reuse, plane, random_sample(600 + tiles))
+        tiles += 1 - reuse
+        pixels += rectangle.pixels
+        packets += 1
+
+        # Put the directed rows after the first tile
+        if packets == 1:
+            beats += product_edge_jobs(rng)
+            beats += newton_edge_jobs(rng)
+            beats += small_depth_jobs(rng, 15)
+            beats += apex_ray_jobs(rng)
+    return beats
+
+
+def check_geometry():
+    """Count the pixels that the geometry case interpolates."""
+    model = StreamModel()
+    model.feed(case_geometry())
+    total = 0
+    interpolated = 0
+    for job_record in model.jobs:
+        rectangle = job_record.rectangle
+        for row in range(rectangle.first_row, rectangle.first_row + rectangle.height):
+            for column in range(rectangle.first_column, rectangle.first_column + rectangle.width):
+                m = map_pixel(*job_record.plane.position(column, row), job_record.plane.geometry, 0, 0)
+                total += 1
+                interpolated += int(m["in_tile"])
+    assert interpolated * 2 > total, (interpolated, total)
+    print(f"  geometry interpolates {interpolated} of {total} pixels")
+
+
 # Malformed packets
+
+def apex_corner_plane():
+    """Pixels at range 1 to 13 in beam and elevation cells 28 and 29, on the samples that beats past 512 would hit."""
+    geometry = reference_geometry()
+    ray = (-0.04, -0.04, 1.0)
+    plane = Plane(geometry, position(*ray), position(*(0.5 * value for value in ray)), position(-0.004, -0.002, 0))
+    first_words = 0
+    for row in range(8):
+        for column in range(24):
+            m = map_pixel(*plane.position(column, row), geometry, 28, 28)
+            if m["in_tile"] and m["beam_rel"] <= 1 and m["elev_rel"] <= 1 and m["range"] <= 30:
+                first_words += 1
+    assert first_words >= 150, first_words
+    return plane
+
 
 def unknown_packet(tag, length):
     header = config_header(tag, Rectangle(1, 2, 3, 4), 28, 28)
@@ -366,6 +730,11 @@ def case_malformed():
     long_tile += [(0, int(n == 7), 0x5A5A << (16 * n % 112)) for n in range(8)]
     beats += long_tile
     beats += job(Rectangle(134, 146, 29, 4), 28, 28, 1)
+
+    # Read the words that beats past 512 would overwrite, then restore the plane
+    apex = apex_corner_plane()
+    beats += job(Rectangle(0, 0, 24, 8), 28, 28, 1, apex)
+    beats += job(Rectangle(134, 150, 29, 2), 28, 28, 1, plane)
 
     # TUSER changes inside packets, which the first beat decides
     mixed = job(Rectangle(134, 134, 29, 10), 28, 28, 0)
@@ -469,6 +838,7 @@ CASES = [
     ("halves", case_halves),
     ("edges", case_edges),
     ("malformed", case_malformed),
+    ("geometry", case_geometry),
     ("reset_mid", case_reset_mid),
     ("reset_clean", case_reset_clean),
 ]
@@ -479,13 +849,22 @@ DESCRIPTIONS = {
               "FULL packets in mid-stream.",
     "halves": "Six tiles of one origin with different contents on alternating halves, each followed by "
               "reuse jobs, then twelve queued reuse jobs and three large jobs for output back-pressure.",
-    "edges": "Jobs wholly outside the volume, zero-width and zero-height jobs between normal jobs, "
-             "indices stepping across 0.0, 62.98, 63.0 and 127.0, steps of several beams near the apex, "
-             "pixels at and behind the apex, a volume of 48 beams and 40 elevations, and pixels "
-             "inside the volume but not in the tile.",
+    "edges": "Two short jobs that end while the input pauses after beat %d, a reuse job after the pause, "
+             "long jobs that read two new range words in all eight banks every pixel while the next tile "
+             "loads (forced writes), jobs wholly outside the volume, zero-width and zero-height jobs between "
+             "normal jobs, indices stepping across 0.0, 62.98, 63.0 and 127.0, steps of several beams near "
+             "the apex, pixels at and behind the apex, a volume of 48 beams and 40 elevations, and pixels "
+             "inside the volume but not in the tile." % PAUSE_BEAT,
     "malformed": "Unknown tags, FULL and RECT packets of the wrong length, a wrong FULL beat tag, "
                  "RECT before any FULL, configuration while a tile is awaited, a tile that no job "
-                 "waits for, tiles too short and too long, and TUSER changing inside packets.",
+                 "waits for, tiles too short and too long, a job that reads the words that beats past "
+                 "512 would overwrite, and TUSER changing inside packets.",
+    "geometry": "A volume of 8 beams, 8 elevations and 128 samples, read through one tile at (0, 0). FULL "
+                "packets with random origins and steps (wide jumps, rays, positions of a few raw units, "
+                "coordinates near 1024 units, ratios across 2, depths across 0) and scales and offsets "
+                "fitted to each rectangle. Directed rows: angle times scale with low 19 bits of 0, 1 or 2, "
+                "depths where e18 is at its rounding edge, and single pixels at depths of 1 to 15 raw "
+                "units with both angles scaled to just beside an index step.",
     "reset_mid.a": "Traffic that stops in the middle of a tile packet.",
     "reset_mid.b": "After reset the source goes on with the rest of that tile and with RECT packets, "
                    "then sends a FULL packet with its tile.",
@@ -533,6 +912,12 @@ def write_readme(results):
     lines.append("Bytes of ``m_axis_tdata`` that ``m_axis_tkeep`` does not mark are written as zero.")
     lines.append("The expected output does not depend on timing, so you can apply any back-pressure on")
     lines.append("either stream.")
+    lines.append("")
+    lines.append("The edges case is meant for a run with an input pause of several hundred cycles after beat")
+    lines.append("%d (``+pause_beat=%d``), so that its first two jobs end while no beat is offered."
+                 % (PAUSE_BEAT, PAUSE_BEAT))
+    lines.append("The geometry case needs heavy output back-pressure, so that the pixel queue fills and the")
+    lines.append("mapper stops often with a different pixel in each stage.")
     lines.append("")
     lines.append("A case with a reset in mid-traffic has two segments. Feed ``.a`` and check that every")
     lines.append("output beat matches the next beat of ``.a.out.hex``. Assert reset after the last beat of")
@@ -600,6 +985,7 @@ def main():
         else:
             results.append(write_case(name, built))
     check_workload(results[0])
+    check_geometry()
     print(f"wrote {len(results)} vector pairs to {os.path.normpath(CASES_DIR)}")
     write_readme(results)
     return results

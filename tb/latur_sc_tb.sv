@@ -65,6 +65,9 @@ module latur_sc_tb;
   int reset_beat = -1;
   int timeout_cycles = 400000;
   bit measure = 1'b0;
+  int pause_beat = -1;
+  int pause_cycles = 0;
+  int hold_limit = 0;
 
   // Case data, segment a before a reset and segment b after it
   logic [135:0] input_a [INPUT_DEPTH];
@@ -106,6 +109,15 @@ module latur_sc_tb;
   // Back-pressure seen on both streams
   int input_held_cycles = 0;
   int output_held_cycles = 0;
+
+  // Input pause and tile beat holds
+  bit pause_done = 1'b0;
+  int pause_left = 0;
+  bit packet_open = 1'b0;
+  bit packet_tile = 1'b0;
+  int packet_beats = 0;
+  int hold_cycles = 0;
+  int longest_hold = 0;
 
   // Held output beat of the previous cycle
   bit previous_rst_n = 1'b0;
@@ -158,6 +170,7 @@ module latur_sc_tb;
     $display("cycle %0d: input %0d of %0d beats, output %0d of %0d beats, %0d pixels",
              cycle, input_index, input_count[segment], output_index, expected_count[segment], pixel_count);
     $display("back-pressure: input beat held %0d cycles, output beat held %0d cycles", input_held_cycles, output_held_cycles);
+    $display("longest hold of a tile beat from the fourth of its packet: %0d cycles", longest_hold);
     if (measure)
       report_figures();
     if (error_count == 0) begin
@@ -270,13 +283,20 @@ module latur_sc_tb;
     if ($value$plusargs("reset_beat=%s", text))
       reset_beat = (text == "end") ? INPUT_DEPTH : text.atoi();
     void'($value$plusargs("timeout=%d", timeout_cycles));
+    void'($value$plusargs("pause_beat=%d", pause_beat));
+    void'($value$plusargs("pause=%d", pause_cycles));
+    void'($value$plusargs("hold_limit=%d", hold_limit));
     measure = $test$plusargs("measure");
     random_state = 32'h9e3779b9 ^ (seed * 32'h85ebca6b);
     if (random_state == 32'd0)
       random_state = 32'd1;
-    idle_limit = 20000 + 4 * stall_long;
+    idle_limit = 20000 + 4 * stall_long + pause_cycles;
     $display("options: case %s, after %s, reset %s, seed %0d, gaps %0d%%, back-pressure %0d%%, long stall %0d, clock %.3f ns",
              case_name, after_name, reset_mode, seed, gap_percent, backpressure_percent, stall_long, period_ns);
+    if (pause_cycles > 0)
+      $display("options: input pause of %0d cycles after beat %0d", pause_cycles, pause_beat);
+    if (hold_limit > 0)
+      $display("options: a tile beat from the fourth of its packet may be held at most %0d cycles", hold_limit);
   endtask
 
   // Choose when the mid-traffic reset falls
@@ -323,8 +343,32 @@ module latur_sc_tb;
       first_input_cycle = cycle;
       first_input_time = $realtime;
     end
+
+    // Track packet framing for the hold check
+    if (!packet_open) begin
+      packet_tile = !s_axis_tuser;
+      packet_beats = 0;
+    end
+    packet_beats++;
+    packet_open = !s_axis_tlast;
     input_index++;
     idle_cycles = 0;
+  endtask
+
+  // Check how long a tile beat waits while the loader writes its packet. From the fourth beat on,
+  // the input and skid registers hold beats after the first, so only a full write queue holds
+  // the port, and a full queue is written in the next cycle.
+  task automatic check_tile_hold();
+    if (!(rst_n && s_axis_tvalid && !s_axis_tready && packet_open && packet_tile && packet_beats >= 3)) begin
+      hold_cycles = 0;
+      return;
+    end
+    hold_cycles++;
+    if (hold_cycles > longest_hold)
+      longest_hold = hold_cycles;
+    if (hold_limit > 0 && hold_cycles == hold_limit + 1)
+      fail($sformatf("tile beat %0d of case %s held for more than %0d cycles", input_index,
+                     segment_label(segment), hold_limit));
   endtask
 
   // Compare an output beat with the next expected beat
@@ -387,6 +431,7 @@ module latur_sc_tb;
     reset_left = RESET_CYCLES;
     reset_pending = 1'b0;
     segment_b_due = 1'b1;
+    packet_open = 1'b0;
     $display("cycle %0d: rst_n low for %0d cycles, %s, input beat %0d, output beat %0d of segment a",
              cycle, RESET_CYCLES, reason, input_index, output_index);
   endtask
@@ -443,6 +488,18 @@ module latur_sc_tb;
       return;
     end
     beat = input_beat(segment, input_index);
+
+    // Pause the source once after the given beat
+    if (!pause_done && pause_cycles > 0 && segment == 0 && input_index == pause_beat && !in_reset) begin
+      pause_done = 1'b1;
+      pause_left = pause_cycles;
+      $display("cycle %0d: input paused for %0d cycles after beat %0d", cycle, pause_cycles, pause_beat);
+    end
+    if (pause_left > 0) begin
+      pause_left--;
+      s_axis_tvalid <= 1'b0;
+      return;
+    end
 
     // Offer a beat through every reset cycle so that a handshake in reset shows. The first beat of segment b
     // replaces a held beat of segment a when reset ends, because the block has forgotten that beat.
@@ -569,6 +626,7 @@ module latur_sc_tb;
       input_held_cycles += int'(s_axis_tvalid && !s_axis_tready);
       output_held_cycles += int'(m_axis_tvalid && !m_axis_tready);
     end
+    check_tile_hold();
     check_output_hold();
 
     // Drive the next cycle
