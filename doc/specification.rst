@@ -41,7 +41,7 @@ configuration use them as they stand.
    * - Modes
      - ``func`` (889 ps) and ``shift`` (scan shift, 10 ns)
    * - Lane count
-     - parameter ``LANES``, planned 2, allowed 1 or 2
+     - parameter ``LANES``, allowed 1 or 2, set to 1 (see Lane count)
    * - Throughput figure
      - ``FIGURE pixels_per_lane_cycle X.XXX``, read by sign-off as
        ``bench_pixels_per_lane_cycle``
@@ -688,8 +688,10 @@ write never meet on one word.
 Stall and skid buffer
 ---------------------
 
-The stall holds the bank address registers and the mapper output registers of
-every lane in the cycle of detection. The mapper's inner stages and the walker
+The stall holds the mapper output registers of every lane in the cycle of
+detection, and the bank address registers take their next address from the
+same decision: the read address of each bank that the issued lanes need, else
+the address of the bank's queued write word. The mapper's inner stages and the walker
 advance on a registered copy of the stall, one cycle later. A two-entry skid
 buffer at each mapper output takes the group in flight. This keeps the
 same-cycle stall down to a few hundred registers.
@@ -926,6 +928,18 @@ load, and the first load of a stream is never hidden. The constant-depth plane
 at mid range has the smallest tiles, about a thousand pixels each, so three
 lanes would be bound by the load below 0.75 pixels per lane cycle. ``LANES``
 is limited to 1 or 2 for this reason.
+
+Lane count
+----------
+
+The lane count sets the size of the block. Trial synthesis of the full RTL at
+the slow corner gave 137,849 cells at two lanes and 88,585 cells at one lane,
+of which 10,858 are flip-flops. One lane comes nearest the planned 50,000
+cells, so ``LANES`` is 1. A mapper is about 29,000 cells and the job queue
+about 10,000, so the planned size of 50,000 cells does not hold for this
+function. The corrected planned size is about 90,000 synthesized cells and
+100,000 placed cells. With one lane there are no lane conflicts, and the
+throughput loss comes from tile loads and forced writes alone.
 
 Reference plane set
 -------------------
