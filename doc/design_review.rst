@@ -12,6 +12,7 @@ plan was changed as the fix column says.
 The last column names the test or run that covers each finding. Bench runs
 are named by their arguments, such as ``case=edges``. A status of "planned" means
 that the test or run does not exist yet or has not been run on the design.
+A status that names a commit gives the run that showed it.
 
 Findings
 ========
@@ -37,7 +38,7 @@ Findings
        requirement's.
      - ``case=workload`` printing ``pixels_per_lane_cycle`` (at least 0.75),
        and the budget table of the specification
-     - planned
+     - passes: 0.968 in ``case=workload`` (sign-off bench, commit ``c060117``)
    * - R2
      - The platform's SRAM model ORs a write into the old word and gives an
        unknown output after an idle cycle. The third job, back in the first
@@ -48,7 +49,7 @@ Findings
        loads only in the cycle after a read of its bank.
      - ``case=halves`` on the RTL and on both netlists, and the RTL assertion
        on bank output register loads
-     - planned
+     - passes on the RTL (sign-off bench, commit ``c060117``); netlists planned
    * - R3
      - With the lines of a tile sent one after another, all eight beats of a
        line go to one bank pair, and forced writes reach about 319 a tile
@@ -56,8 +57,8 @@ Findings
      - minor
      - The tile packet interleaves four lines of different beam and elevation
        parity, beat by beat, for about 125 forced write cycles a tile.
-     - ``case=workload`` with the forced write count of the probe bench
-     - planned
+     - the forced write probe on ``case=workload`` and ``case=edges``
+     - measured: 0 forced write cycles a tile in ``case=workload`` at one lane, 119 and 121 on the overlapped tiles of ``case=edges`` (probe script)
    * - R4
      - With ``m_axis_tready`` low, the running job stops, the next tile fills
        the other half, and the tile after it is written into the half that is
@@ -65,7 +66,7 @@ Findings
      - serious
      - The first beat of a tile packet waits until its half is released.
      - ``case=halves`` with long output back-pressure, checked bit for bit
-     - planned
+     - passes (sign-off bench, commit ``c060117``)
    * - R5
      - A job whose pixels all lie outside the volume reads nothing, so a half
        released at its last read is never released. A zero-width job never
@@ -75,7 +76,7 @@ Findings
        width or height gives no output beat and still consumes its tile.
      - ``case=edges``, with jobs wholly outside the volume and zero-size
        rectangles between normal jobs
-     - planned
+     - passes (sign-off bench, commit ``c060117``)
    * - R6
      - With a synchronous reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
        still high from their registers in the first cycle of reset, so a beat
@@ -86,7 +87,7 @@ Findings
      - The reset runs (``reset=mid``, ``reset=held_in``, ``reset=held_out``)
        with the assertion that no handshake completes while ``rst_n`` is low,
        and the path in sign-off timing
-     - planned
+     - bench passes (commit ``c060117``); path timed at placement, sign-off timing planned
    * - R7
      - A tile of about 800 pixels keeps two lanes busy for only 400 of its 513
        load cycles, and the first load is never hidden, so a short window
@@ -96,7 +97,7 @@ Findings
        next load. The specification derives the budget from the job
        generator, and the workload holds at least 50 jobs.
      - as R1
-     - planned
+     - passes, as R1
    * - R8
      - A pixel at range index 127 or beam 63 was inside the volume but needs
        sample 128 or beam 64, so it read as 0 and raised ``m_axis_tuser`` on
@@ -106,7 +107,7 @@ Findings
        one.
      - ``case=edges`` at indices 62.98, 63.0 and 127.0, and the mapper unit
        test
-     - planned
+     - passes (sign-off bench and mapper unit test, commit ``c060117``)
    * - R9
      - Turned by 90 degrees, the macro's 139 signal pins line up on one M4
        track, each M5 strap across the pin edge removes a pin, and the M4
@@ -117,7 +118,7 @@ Findings
      - Trial floorplan with global routing of the macro nets and no overflow
        in the pin channels, and the floorplan check holding orientations to
        R0 and MY
-     - planned
+     - floorplan check passes on the placed design; global routing planned
    * - R10
      - Fed at the chip's M8 crossings, the block's own drop could use the
        whole 3%, and the chip's straps add to it.
@@ -145,7 +146,7 @@ Findings
      - Utilization is standard cells and macros over the core area. The
        upright 2 x 2 block leaves flanks of about 43 um.
      - Floorplan check computing utilization by that definition
-     - planned
+     - passes (floorplan check at placement)
    * - R13
      - The azimuth-range plane needs about 2,000 row strips. With a tile load
        for each it reaches 0.065 pixels per lane cycle, and no rectangle near
@@ -157,7 +158,7 @@ Findings
        carries no coordinates.
      - as R1, with the plane's job count and configuration beats in the
        budget table
-     - planned
+     - passes, as R1
    * - R14
      - With the loader held only by full queues, a third configuration is
        accepted while two jobs are pending, and about 290 beats of its tile
@@ -167,7 +168,7 @@ Findings
        two configuration slots of the first fix later gave way to the job
        queue of S1, and the half rule alone protects the half.
      - ``case=halves`` with several queued jobs and long output back-pressure
-     - planned
+     - passes (sign-off bench, commit ``c060117``)
    * - R15
      - At three lanes, the constant-depth plane's tiles (mean about 1,070
        pixels) are bound by the 513-beat load to 0.70 or less, and to 0.665
@@ -177,7 +178,7 @@ Findings
        cells, the planned size is corrected, not padded.
      - Trial synthesis record with the cell count and the ``LANES`` choice,
        and the workload figure
-     - planned
+     - done: ``LANES`` is 1, see the trial synthesis record
    * - R16
      - Below range 15, one pixel step crosses more than one beam. At three
        lanes, lanes 0 and 1 and lanes 1 and 2 both conflict, and issuing all
@@ -187,7 +188,7 @@ Findings
        remain.
      - ``case=edges`` with pixel steps larger than one beam near the apex,
        and the back-end unit test
-     - planned
+     - no lane conflicts at one lane; the prefix rule passes the back-end unit test at two lanes
    * - S1
      - A tile of about 1,580 pixels sent as 40 strips of 40 pixels. With two
        configuration slots, the next tile's configuration is accepted only
@@ -197,7 +198,7 @@ Findings
      - A job queue of 32 entries holds the rectangles of one tile ahead of
        the next tile's configuration, so that they cover its 513-cycle load.
      - ``case=workload`` figure, and the budget table
-     - planned
+     - passes: 0.968 in ``case=workload`` (sign-off bench, commit ``c060117``)
    * - S2
      - The mapper uses x/z, y/z and the distance, which lose the sign of z. A
        pixel at (-2, -1, -40) maps like (2, 1, 40) and shows tissue from the
@@ -207,7 +208,7 @@ Findings
        down to its output, so such a pixel is 0 and reads no bank.
      - ``case=edges`` with pixels behind the apex, and the mapper unit test
        with z at or below 0
-     - planned
+     - passes (sign-off bench and mapper unit test, commit ``c060117``)
    * - S3
      - A half released when its last job ends during an input gap. A reuse
        RECT arriving next either waits for a tile that never comes, or reads
@@ -215,9 +216,9 @@ Findings
      - serious
      - A half stays owned until a newer configuration without reuse is
        accepted and every job of its tile has issued its last group.
-     - ``case=random`` with input gaps, ``case=halves``, and the front-end
-       unit test
-     - planned
+     - ``case=edges`` with an input pause while a job ends and a reuse RECT
+       after it, ``case=random`` with input gaps, and the front-end unit test
+     - passes: ``case=edges`` pauses the input while a job ends, then sends a reuse RECT (sign-off bench, commit ``c060117``)
    * - S4
      - ``rst_n`` alone pulsed while the source sends reuse rectangles. The
        source goes on with a reuse RECT, the block holds no tile, the job
@@ -229,7 +230,7 @@ Findings
        tile.
      - ``case=reset_mid.a`` with ``reset=mid`` and ``after=reset_mid.b``,
        whose second part goes on mid-packet and with reuse RECT packets
-     - planned
+     - passes (sign-off bench, commit ``c060117``)
    * - S5
      - The configuration held no axis lengths, so the inside test used those
        of the reference volume. In a volume of 48 beams, a pixel at beam 47.5
@@ -237,7 +238,7 @@ Findings
      - serious
      - The FULL packet carries NB, NE and NR, and the inside test uses them.
      - ``case=edges`` with a volume of 48 beams
-     - planned
+     - passes (sign-off bench, commit ``c060117``)
 
 The reviews also asked how the requirements' "coordinate order" of the pixels
 is meant. It is raster order within each job's rectangle, as the
