@@ -1,0 +1,126 @@
+# Latur-SC build
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN    := latur_sc
+PROJECT   := $(CURDIR)
+BUILD     := build
+OUT       := $(BUILD)/$(DESIGN)
+ORFS_WORK := $(abspath $(BUILD))/orfs
+NUM_CORES ?= 6
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+FUNC_SDC  := constraints/latur_sc_func.sdc
+
+# Bar DFFHQx4 in synthesis, because it has no scan twin. The platform overwrites this list, so it goes on make's command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	PROJECT=$(PROJECT) RTL_FILES="$(RTL_FILES)" NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+STAGE_ENV := FLOW_OUT=$(OUT) FLOW_THREADS=$(NUM_CORES)
+
+.PHONY: all synth floorplan place cts route final gds picture check check-fault ci clean
+all: gds
+
+# Synthesis
+synth: $(OUT)/synth.v
+
+$(OUT)/synth.v: $(RTL_FILES) flow/config.mk $(FUNC_SDC)
+	mkdir -p $(OUT)/logs $(OUT)/reports
+	$(ORFS) synth
+	cp $(ORFS_WORK)/results/asap7/$(DESIGN)/base/1_2_yosys.v $@
+	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(OUT)/reports/synth_stat.txt
+
+# Floorplan, pins, grid and scan flops
+floorplan: $(OUT)/2_floorplan.odb
+
+$(OUT)/2_floorplan.odb: $(OUT)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl $(FUNC_SDC)
+	$(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(OUT)/logs/2_floorplan.log
+
+# Global placement, scan chains, repair and placed timing
+place: $(OUT)/3_place.odb
+
+$(OUT)/3_place.odb: $(OUT)/2_floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/vt_share.tcl $(FUNC_SDC)
+	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/logs/3_place.log
+
+# Clock tree, with setup and hold repair at both corners
+cts: $(OUT)/4_cts.odb
+
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/setup.tcl flow/cts.tcl flow/clock_sram.tcl flow/vt_share.tcl $(FUNC_SDC)
+	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(OUT)/logs/4_cts.log
+
+# Global and detailed routing, fill
+route: $(OUT)/5_route.odb
+
+$(OUT)/5_route.odb: $(OUT)/4_cts.odb flow/setup.tcl flow/route.tcl $(FUNC_SDC)
+	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/logs/5_route.log
+
+# Final database for sign-off
+final: $(OUT)/final.odb
+
+$(OUT)/final.odb: $(OUT)/5_route.odb
+	cp $(OUT)/5_route.odb $@
+	cp $(OUT)/5_route.def $(OUT)/final.def
+	cp $(OUT)/5_route.v $(OUT)/final.v
+
+# GDS streamed from the DEF with the platform's cell layouts
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(OUT)/final.gds
+
+$(OUT)/klayout.lyt:
+	mkdir -p $(OUT)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(LEF_FILES) --reference-dir $(abspath $(OUT))
+
+# The SRAM has no layout of its own, so its cell stays empty in the GDS.
+$(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(OUT))/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(abspath $@) \
+		-rd tech_file=$(abspath $(OUT))/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(OUT)/logs/6_gds.log
+
+# Picture of the placed design
+picture: $(OUT)/placed.png
+
+$(OUT)/placed.png: $(OUT)/3_place.odb flow/picture.tcl
+	PICTURE_DB=$(OUT)/3_place.odb PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+# Floorplan and scan targets on the placed design
+CHECK_ENV := CHECK_FLOORPLAN=$(OUT)/2_floorplan.odb CHECK_PLACED=$(OUT)/3_place.odb
+
+check: $(OUT)/3_place.odb
+	$(CHECK_ENV) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(OUT)/logs/check_floorplan.log
+
+# The same check on a damaged copy must fail
+check-fault: $(OUT)/3_place.odb
+	CHECK_SOURCE=$(OUT)/3_place.odb CHECK_DAMAGED=$(OUT)/check_damaged.odb $(OPENROAD) scripts/damage_floorplan.tcl
+	if $(CHECK_ENV) CHECK_PLACED=$(OUT)/check_damaged.odb $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/logs/check_damaged.log 2>&1; then \
+		echo "check-fault: the floorplan check passed a damaged database"; exit 1; fi
+	grep "FAIL" $(OUT)/logs/check_damaged.log
+	echo "check-fault: the floorplan check failed the damaged database as it should"
+
+# Continuous integration
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+ci:
+	@echo "ci: sign-off checks $(CI_CHECKS)"
+	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	@echo "ci: flow through placement"
+	$(MAKE) place
+	@echo "ci: early sign-off on the placed database"
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.odb
+	@echo "ci: floorplan and scan check"
+	$(MAKE) check
+	$(MAKE) check-fault
+
+clean:
+	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/orfs
