@@ -26,3 +26,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement."
+
+# Faults for the project's own checks
+[[fault]]
+name = "scan_enable_cut"
+build = "env FAULT_DATABASE=build/latur_sc/3_place.odb openroad -no_init -no_splash -exit tests/faults/scan_enable_cut.tcl"
+command = "scripts/scan_shift.sh build/latur_sc/3_place.odb"
+says = "scan shift bench: FAIL"
+needs = ["build/latur_sc/3_place.odb"]
+
+[[fault]]
+name = "output_valid_reset"
+patch = "tests/faults/output_valid_reset.patch"
+command = "scripts/four_state.sh"
+says = "four state bench: FAIL"
+
+[[fault]]
+name = "gather_extra_stage"
+build = "env FAULT_DATABASE=build/latur_sc/3_place.odb openroad -no_init -no_splash -exit tests/faults/gather_extra_stage.tcl"
+command = "env GATHER_DATABASE=build/latur_sc/3_place.odb openroad -no_init -no_splash -exit scripts/gather_latency.tcl"
+says = "over the specification's limit of 4"
+needs = ["build/latur_sc/3_place.odb"]
+
+[[fault]]
+name = "vt_excess_slvt"
+build = "env FAULT_DATABASE=build/latur_sc/3_place.odb openroad -no_init -no_splash -exit tests/faults/vt_excess_slvt.tcl"
+command = "env VT_DATABASE=build/latur_sc/3_place.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl"
+says = "over the specification's limit of 25%"
+needs = ["build/latur_sc/3_place.odb"]

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Project checks beside sign-off
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Pick the database, the final one when it exists
+database=${1:-}
+if [ -z "$database" ]; then
+    if [ -f build/latur_sc/final.odb ]; then
+        database=build/latur_sc/final.odb
+    else
+        database=build/latur_sc/3_place.odb
+    fi
+fi
+logs=${CHECK_LOGS:-build/latur_sc/checks}
+mkdir -p "$logs"
+openroad_run="openroad -no_init -no_splash -exit"
+
+passed=0
+failed=0
+failures=()
+
+# Run one check, keeping its log and judging it by its exit status and its last line
+run_check() {
+    local name=$1
+    local verdict=$2
+    shift 2
+    echo "== $name"
+    "$@" 2>&1 | tee "$logs/$name.log"
+    local status=${PIPESTATUS[0]}
+    if [ "$status" -eq 0 ] && grep -q "^$verdict PASS" "$logs/$name.log"; then
+        passed=$((passed + 1))
+        echo "== $name: passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "== $name: FAILED (exit $status)"
+    fi
+}
+
+echo "own checks: database $database, logs in $logs"
+# When the default final.odb is taken, the scan check also takes the final.v beside it, so it gets no argument then.
+if [ $# -ge 1 ]; then
+    run_check scan_shift "SCAN SHIFT" scripts/scan_shift.sh "$database"
+else
+    run_check scan_shift "SCAN SHIFT" scripts/scan_shift.sh
+fi
+run_check four_state "FOUR STATE" scripts/four_state.sh
+run_check gather_latency "GATHER LATENCY" env GATHER_DATABASE="$database" $openroad_run scripts/gather_latency.tcl
+run_check vt_share "VT SHARE" env VT_DATABASE="$database" $openroad_run scripts/vt_share.tcl
+
+echo "own checks: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "own checks: failed ${failures[*]}"
+    exit 1
+fi
