@@ -24,7 +24,7 @@ ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE_ENV := FLOW_OUT=$(OUT) FLOW_THREADS=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final gds picture check check-fault ci clean
+.PHONY: all synth floorplan place cts route final gds picture check check-fault own-checks ci clean
 all: gds
 
 # Synthesis
@@ -109,6 +109,10 @@ check-fault: $(OUT)/3_place.odb
 	grep "FAIL" $(OUT)/logs/check_damaged.log
 	echo "check-fault: the floorplan check failed the damaged database as it should"
 
+# Scan shift, four-state, gather latency and SLVT share, on the final database when it exists
+own-checks: $(OUT)/3_place.odb
+	scripts/own_checks.sh
+
 # Continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
@@ -121,6 +125,8 @@ ci:
 	@echo "ci: floorplan and scan check"
 	$(MAKE) check
 	$(MAKE) check-fault
+	@echo "ci: own checks on the placed database"
+	scripts/own_checks.sh $(OUT)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)/$(DESIGN) $(BUILD)/orfs
