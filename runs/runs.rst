@@ -1,0 +1,81 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with 5%
+derates and 27 ps of setup uncertainty; placement figures use placement
+parasitics. Hold is at the fast corner. Area is standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - Trial synthesis, two lanes
+     - ``ebaf238`` (``LANES`` = 2)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,510
+     - trial_synthesis.rst
+   * - Trial synthesis, one lane
+     - ``ebaf238``
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,987
+     - trial_synthesis.rst
+   * - First placement, two lanes
+     - before ``e939283``
+     - global placement
+     - -2,252
+     - -12,481,864
+     - not run
+     - not run
+     - not run
+     - 22,950
+     - placement.rst
+   * - Placement, scan enable tree
+     - before ``e939283``
+     - placement
+     - -88.5
+     - -161,046
+     - not run
+     - not run
+     - not run
+     - 17,103
+     - placement.rst
+   * - Placement
+     - ``e939283``
+     - placement
+     - +2.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 16,990
+     - placement.rst
+   * - Trial clock tree
+     - ``b85793d`` scripts
+     - clock tree
+     - +1.2
+     - 0
+     - +6.1
+     - not run
+     - not run
+     - 17,520
+     - placement.rst
