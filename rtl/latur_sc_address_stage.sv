@@ -81,49 +81,65 @@ module latur_sc_address_stage #(
     logic [5:0]            range_frac;
   } lane_record_t;
 
-  lane_record_t [LANES-1:0]   mapper_lanes;
-  lane_record_t [LANES-1:0]   skid_lanes;
-  lane_record_t [LANES-1:0]   lanes_q;
-  logic [LANES-1:0][7:0][7:0] mapper_address;
-  logic                       source_valid;
-  logic                       skid_holding;
+  // Assign and read the lane records only as whole lanes, through a struct
+  // variable per lane. Icarus reads the members of a one-lane struct array as
+  // unknown and drops assignments to parts of nested struct fields.
+  lane_record_t [LANES-1:0]    mapper_lanes;
+  lane_record_t [LANES-1:0]    skid_lanes;
+  lane_record_t [LANES-1:0]    lanes_q;
+  logic [LANES-1:0][7:0]       mapper_need;
+  logic [LANES-1:0][LANES-1:0] mapper_conflict;
+  logic [LANES-1:0][7:0][7:0]  mapper_address;
+  logic                        source_valid;
+  logic                        skid_holding;
 
   // Precompute bank needs, rows and word addresses from the mapper registers
   for (genvar i = 0; i < LANES; i++) begin : g_precompute
-    logic       reads;
-    logic       crossing;
-    logic [3:0] first_word;
+    lane_record_t    record;
+    logic            reads;
+    logic            crossing;
+    logic [3:0]      first_word;
+    logic [1:0][1:0] beam_row;
+    logic [1:0][1:0] elev_row;
+    logic [1:0][2:0] word_row;
 
     assign reads      = mapper_valid[i] && mapper_inside[i] && mapper_in_tile[i];
     assign crossing   = &mapper_range[i][2:0];
     assign first_word = mapper_range[i][6:3];
 
-    assign mapper_lanes[i].valid       = mapper_valid[i];
-    assign mapper_lanes[i].last        = mapper_last[i];
-    assign mapper_lanes[i].first       = mapper_first_group[i];
-    assign mapper_lanes[i].error       = mapper_tile_error[i] || (mapper_inside[i] && !mapper_in_tile[i]);
-    assign mapper_lanes[i].zero        = !(mapper_inside[i] && mapper_in_tile[i]);
-    assign mapper_lanes[i].half        = mapper_half[i];
-    assign mapper_lanes[i].beam_row[0] = mapper_beam_rel[i][2:1] + 2'(mapper_beam_rel[i][0]);
-    assign mapper_lanes[i].beam_row[1] = mapper_beam_rel[i][2:1];
-    assign mapper_lanes[i].elev_row[0] = mapper_elev_rel[i][2:1] + 2'(mapper_elev_rel[i][0]);
-    assign mapper_lanes[i].elev_row[1] = mapper_elev_rel[i][2:1];
-    assign mapper_lanes[i].word_row[0] = first_word[3:1] + 3'(first_word[0]);
-    assign mapper_lanes[i].word_row[1] = first_word[3:1];
-    assign mapper_lanes[i].range_low   = mapper_range[i][2:0];
-    assign mapper_lanes[i].beam_parity = mapper_beam_rel[i][0];
-    assign mapper_lanes[i].elev_parity = mapper_elev_rel[i][0];
-    assign mapper_lanes[i].word_parity = first_word[0];
-    assign mapper_lanes[i].beam_frac   = mapper_beam_frac[i];
-    assign mapper_lanes[i].elev_frac   = mapper_elev_frac[i];
-    assign mapper_lanes[i].range_frac  = mapper_range_frac[i];
+    assign beam_row[0] = mapper_beam_rel[i][2:1] + 2'(mapper_beam_rel[i][0]);
+    assign beam_row[1] = mapper_beam_rel[i][2:1];
+    assign elev_row[0] = mapper_elev_rel[i][2:1] + 2'(mapper_elev_rel[i][0]);
+    assign elev_row[1] = mapper_elev_rel[i][2:1];
+    assign word_row[0] = first_word[3:1] + 3'(first_word[0]);
+    assign word_row[1] = first_word[3:1];
+
+    assign record.valid       = mapper_valid[i];
+    assign record.last        = mapper_last[i];
+    assign record.first       = mapper_first_group[i];
+    assign record.error       = mapper_tile_error[i] || (mapper_inside[i] && !mapper_in_tile[i]);
+    assign record.zero        = !(mapper_inside[i] && mapper_in_tile[i]);
+    assign record.need        = mapper_need[i];
+    assign record.half        = mapper_half[i];
+    assign record.beam_row    = beam_row;
+    assign record.elev_row    = elev_row;
+    assign record.word_row    = word_row;
+    assign record.conflict    = mapper_conflict[i];
+    assign record.range_low   = mapper_range[i][2:0];
+    assign record.beam_parity = mapper_beam_rel[i][0];
+    assign record.elev_parity = mapper_elev_rel[i][0];
+    assign record.word_parity = first_word[0];
+    assign record.beam_frac   = mapper_beam_frac[i];
+    assign record.elev_frac   = mapper_elev_frac[i];
+    assign record.range_frac  = mapper_range_frac[i];
+    assign mapper_lanes[i]    = record;
 
     for (genvar k = 0; k < 8; k++) begin : g_bank
-      assign mapper_lanes[i].need[k] = reads && (crossing || first_word[0] == 1'(k % 2));
-      assign mapper_address[i][k]    = {mapper_lanes[i].half,
-                                        mapper_lanes[i].beam_row[k / 4],
-                                        mapper_lanes[i].elev_row[(k / 2) % 2],
-                                        mapper_lanes[i].word_row[k % 2]};
+      assign mapper_need[i][k]    = reads && (crossing || first_word[0] == 1'(k % 2));
+      assign mapper_address[i][k] = {mapper_half[i],
+                                     beam_row[k / 4],
+                                     elev_row[(k / 2) % 2],
+                                     word_row[k % 2]};
     end
   end
 
@@ -133,12 +149,12 @@ module latur_sc_address_stage #(
       if (j < i) begin : g_earlier
         logic [7:0] clash;
         for (genvar k = 0; k < 8; k++) begin : g_bank
-          assign clash[k] = mapper_lanes[i].need[k] && mapper_lanes[j].need[k]
+          assign clash[k] = mapper_need[i][k] && mapper_need[j][k]
                          && mapper_address[i][k] != mapper_address[j][k];
         end
-        assign mapper_lanes[i].conflict[j] = |clash;
+        assign mapper_conflict[i][j] = |clash;
       end else begin : g_later
-        assign mapper_lanes[i].conflict[j] = 1'b0;
+        assign mapper_conflict[i][j] = 1'b0;
       end
     end
   end
@@ -172,20 +188,26 @@ module latur_sc_address_stage #(
   logic [LANES-1:0][7:0][7:0]  source_address;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    assign lane_last[i]         = lanes_q[i].last;
-    assign lane_need[i]         = lanes_q[i].need;
-    assign lane_conflict[i]     = lanes_q[i].conflict;
-    assign source_lane_valid[i] = skid_lanes[i].valid && source_valid;
-    assign source_lane_first[i] = skid_lanes[i].first;
+    lane_record_t held;
+    lane_record_t source;
+
+    assign held   = lanes_q[i];
+    assign source = skid_lanes[i];
+
+    assign lane_last[i]         = held.last;
+    assign lane_need[i]         = held.need;
+    assign lane_conflict[i]     = held.conflict;
+    assign source_lane_valid[i] = source.valid && source_valid;
+    assign source_lane_first[i] = source.first;
     for (genvar k = 0; k < 8; k++) begin : g_bank
-      assign lane_address[i][k]   = {lanes_q[i].half,
-                                     lanes_q[i].beam_row[k / 4],
-                                     lanes_q[i].elev_row[(k / 2) % 2],
-                                     lanes_q[i].word_row[k % 2]};
-      assign source_address[i][k] = {skid_lanes[i].half,
-                                     skid_lanes[i].beam_row[k / 4],
-                                     skid_lanes[i].elev_row[(k / 2) % 2],
-                                     skid_lanes[i].word_row[k % 2]};
+      assign lane_address[i][k]   = {held.half,
+                                     held.beam_row[k / 4],
+                                     held.elev_row[(k / 2) % 2],
+                                     held.word_row[k % 2]};
+      assign source_address[i][k] = {source.half,
+                                     source.beam_row[k / 4],
+                                     source.elev_row[(k / 2) % 2],
+                                     source.word_row[k % 2]};
     end
   end
 
@@ -364,17 +386,21 @@ module latur_sc_address_stage #(
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_issue
+    lane_record_t held;
+
+    assign held = lanes_q[i];
+
     always_ff @(posedge clk) begin
-      issue_last[i]        <= lanes_q[i].last;
-      issue_error[i]       <= lanes_q[i].error;
-      issue_zero[i]        <= lanes_q[i].zero;
-      issue_range_low[i]   <= lanes_q[i].range_low;
-      issue_beam_parity[i] <= lanes_q[i].beam_parity;
-      issue_elev_parity[i] <= lanes_q[i].elev_parity;
-      issue_word_parity[i] <= lanes_q[i].word_parity;
-      issue_beam_frac[i]   <= lanes_q[i].beam_frac;
-      issue_elev_frac[i]   <= lanes_q[i].elev_frac;
-      issue_range_frac[i]  <= lanes_q[i].range_frac;
+      issue_last[i]        <= held.last;
+      issue_error[i]       <= held.error;
+      issue_zero[i]        <= held.zero;
+      issue_range_low[i]   <= held.range_low;
+      issue_beam_parity[i] <= held.beam_parity;
+      issue_elev_parity[i] <= held.elev_parity;
+      issue_word_parity[i] <= held.word_parity;
+      issue_beam_frac[i]   <= held.beam_frac;
+      issue_elev_frac[i]   <= held.elev_frac;
+      issue_range_frac[i]  <= held.range_frac;
     end
   end
 

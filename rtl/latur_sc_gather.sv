@@ -46,6 +46,9 @@ module latur_sc_gather #(
     logic [5:0] range_frac;
   } lane_side_t;
 
+  // Assign and read the lane sidebands only as whole lanes, through a struct
+  // variable per lane, because Icarus reads the members of a one-lane struct
+  // array as unknown.
   lane_side_t [LANES-1:0] issued;
   lane_side_t [LANES-1:0] read_side;
   lane_side_t [LANES-1:0] bank_side;
@@ -55,16 +58,19 @@ module latur_sc_gather #(
   logic [LANES-1:0]       steer_valid;
 
   for (genvar i = 0; i < LANES; i++) begin : g_issued
-    assign issued[i].last        = issue_last[i];
-    assign issued[i].error       = issue_error[i];
-    assign issued[i].zero        = issue_zero[i];
-    assign issued[i].range_low   = issue_range_low[i];
-    assign issued[i].beam_parity = issue_beam_parity[i];
-    assign issued[i].elev_parity = issue_elev_parity[i];
-    assign issued[i].word_parity = issue_word_parity[i];
-    assign issued[i].beam_frac   = issue_beam_frac[i];
-    assign issued[i].elev_frac   = issue_elev_frac[i];
-    assign issued[i].range_frac  = issue_range_frac[i];
+    lane_side_t side;
+
+    assign side.last        = issue_last[i];
+    assign side.error       = issue_error[i];
+    assign side.zero        = issue_zero[i];
+    assign side.range_low   = issue_range_low[i];
+    assign side.beam_parity = issue_beam_parity[i];
+    assign side.elev_parity = issue_elev_parity[i];
+    assign side.word_parity = issue_word_parity[i];
+    assign side.beam_frac   = issue_beam_frac[i];
+    assign side.elev_frac   = issue_elev_frac[i];
+    assign side.range_frac  = issue_range_frac[i];
+    assign issued[i]        = side;
   end
 
   // Carry the lanes alongside the macro read
@@ -103,13 +109,18 @@ module latur_sc_gather #(
   end
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
+    lane_side_t            bank_lane;
+    lane_side_t            steer_lane;
     logic [2:0]            range_low;
     logic [2:0]            range_next;
     logic [1:0][7:0][7:0]  steer_byte;
     logic                  crossing;
 
+    assign bank_lane  = bank_side[i];
+    assign steer_lane = steer_side[i];
+
     // Steer the two candidate bytes of every bank to the lane
-    assign range_low  = bank_side[i].range_low;
+    assign range_low  = bank_lane.range_low;
     assign range_next = range_low + 3'd1;
 
     for (genvar k = 0; k < 8; k++) begin : g_bank
@@ -120,27 +131,27 @@ module latur_sc_gather #(
     end
 
     // Pick each corner from its bank, zero for a pixel that reads nothing
-    assign crossing = &steer_side[i].range_low;
+    assign crossing = &steer_lane.range_low;
 
     for (genvar corner = 0; corner < 8; corner++) begin : g_corner
       localparam int STEP = corner % 2;
       logic [2:0] bank;
 
-      assign bank = {steer_side[i].beam_parity ^ 1'(corner / 4),
-                     steer_side[i].elev_parity ^ 1'((corner / 2) % 2),
-                     steer_side[i].word_parity ^ (STEP == 1 && crossing)};
+      assign bank = {steer_lane.beam_parity ^ 1'(corner / 4),
+                     steer_lane.elev_parity ^ 1'((corner / 2) % 2),
+                     steer_lane.word_parity ^ (STEP == 1 && crossing)};
 
       always_ff @(posedge clk) begin
-        corner_sample[i][corner] <= steer_side[i].zero ? 8'd0 : steer_byte[STEP][bank];
+        corner_sample[i][corner] <= steer_lane.zero ? 8'd0 : steer_byte[STEP][bank];
       end
     end
 
     always_ff @(posedge clk) begin
-      corner_last[i]       <= steer_side[i].last;
-      corner_error[i]      <= steer_side[i].error;
-      corner_beam_frac[i]  <= steer_side[i].beam_frac;
-      corner_elev_frac[i]  <= steer_side[i].elev_frac;
-      corner_range_frac[i] <= steer_side[i].range_frac;
+      corner_last[i]       <= steer_lane.last;
+      corner_error[i]      <= steer_lane.error;
+      corner_beam_frac[i]  <= steer_lane.beam_frac;
+      corner_elev_frac[i]  <= steer_lane.elev_frac;
+      corner_range_frac[i] <= steer_lane.range_frac;
     end
   end
 

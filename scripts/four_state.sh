@@ -13,41 +13,29 @@ fail() {
 case_name=${1:-reset_clean.b}
 work=${FOUR_STATE_WORK:-build/latur_sc/checks/four_state}
 
-for tool in yosys iverilog vvp; do
+for tool in iverilog vvp; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 [ -f "tests/cases/$case_name.in.hex" ] || fail "no case tests/cases/$case_name.in.hex"
 [ -f "tests/cases/$case_name.out.hex" ] || fail "no case tests/cases/$case_name.out.hex"
-rtl=$(ls rtl/*.sv 2> /dev/null | tr "\n" " ")
+rtl=$(ls rtl/*.sv 2> /dev/null)
 [ -n "$rtl" ] || fail "no RTL under rtl/"
+models=$(ls sim/*.v 2> /dev/null)
+[ -n "$models" ] || fail "no simulation models under sim/"
 
 rm -rf "$work"
 mkdir -p "$work"
 echo "four state: case $case_name, work folder $work"
 
-# Elaborate the RTL into plain Verilog
-# Icarus 13 misreads members of a one-element packed array of structs and drops part-assignments to nested packed
-# fields, both of which the RTL uses, so it simulates the design as Yosys elaborates it. Elaboration fills unreachable
-# branches with x, which would read as unknown state, so those constants become 0. The RTL itself assigns no x.
-{
-    echo "read_verilog -lib sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v"
-    echo "read_slang --top latur_sc $rtl"
-    echo "hierarchy -top latur_sc"
-    echo "proc"
-    echo "bwmuxmap"
-    echo "chformal -remove"
-    echo "setundef -zero"
-    echo "opt_clean"
-    echo "write_verilog -noattr $work/latur_sc_elaborated.v"
-} > "$work/elaborate.ys"
-echo "four state: elaborating the RTL"
-yosys -q -l "$work/elaborate.log" "$work/elaborate.ys" > /dev/null || { tail -20 "$work/elaborate.log"; fail "Yosys could not elaborate the RTL"; }
-
-# Compile and run the bench
-echo "four state: compiling with Icarus"
-iverilog -g2012 -o "$work/bench.vvp" -s four_state_tb tests/four_state/four_state_tb.sv \
-    "$work/latur_sc_elaborated.v" sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.v > "$work/compile.log" 2>&1 \
+# Compile the RTL and the bench
+# Pass -gsupported-assertions, because Icarus 13 otherwise stops at the concurrent assertions of the RTL. It then
+# skips the assertions it cannot check.
+echo "four state: compiling $(echo $rtl | wc -w) RTL files with Icarus"
+iverilog -g2012 -gsupported-assertions -o "$work/bench.vvp" -s four_state_tb tests/four_state/four_state_tb.sv \
+    $rtl $models > "$work/compile.log" 2>&1 \
     || { tail -20 "$work/compile.log"; fail "Icarus could not compile the bench"; }
+
+# Run the bench
 echo "four state: running"
 vvp -n "$work/bench.vvp" +case="$case_name" 2>&1 | grep --line-buffered -v "Not enough words" | tee "$work/run.log"
 status=${PIPESTATUS[0]}
