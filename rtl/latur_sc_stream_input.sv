@@ -49,16 +49,16 @@ module latur_sc_stream_input (
   end
 
   // Load the output register, from the skid register first
+  // The data registers load whether or not a beat is taken, so that s_axis_tvalid,
+  // which arrives late from the neighbour, reaches only the valid flags.
   always_ff @(posedge clk) begin
-    if (main_open && skid_valid)
-      {beat_user, beat_last, beat_data} <= skid_beat;
-    else if (main_open && take)
-      {beat_user, beat_last, beat_data} <= port_beat;
+    if (main_open)
+      {beat_user, beat_last, beat_data} <= skid_valid ? skid_beat : port_beat;
   end
 
-  // Park a beat that the output register cannot take
+  // Park the port beat while the output register is held and the skid register is free
   always_ff @(posedge clk) begin
-    if (take && !main_open)
+    if (!main_open && !skid_valid)
       skid_beat <= port_beat;
   end
 
