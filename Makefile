@@ -24,13 +24,35 @@ ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE_ENV := FLOW_OUT=$(OUT) FLOW_THREADS=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final gds picture check check-fault own-checks ci clean
+.PHONY: all synth floorplan place cts route final gds picture check check-fault own-checks signoff ci clean FORCE
 all: gds
+
+# Content stamps of each stage's sources
+# A fresh checkout gives every source a new date, so stages follow the sources' content instead: a stamp is rewritten
+# only when the hash of its sources changes, and the stage depends on the stamp.
+STAMPS := $(OUT)/stamps
+define content_stamp
+$(STAMPS)/$(1).sha1: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(2) | sed 's| $(PROJECT)/| |' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) sources changed"; fi
+endef
+
+SYNTH_SOURCES := $(RTL_FILES) flow/config.mk $(FUNC_SDC)
+FLOORPLAN_SOURCES := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl $(FUNC_SDC)
+PLACE_SOURCES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/vt_share.tcl $(FUNC_SDC)
+CTS_SOURCES := flow/setup.tcl flow/cts.tcl flow/clock_sram.tcl flow/vt_share.tcl $(FUNC_SDC)
+ROUTE_SOURCES := flow/setup.tcl flow/route.tcl $(FUNC_SDC)
+$(eval $(call content_stamp,synth,$(SYNTH_SOURCES)))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_SOURCES)))
+$(eval $(call content_stamp,place,$(PLACE_SOURCES)))
+$(eval $(call content_stamp,cts,$(CTS_SOURCES)))
+$(eval $(call content_stamp,route,$(ROUTE_SOURCES)))
 
 # Synthesis
 synth: $(OUT)/synth.v
 
-$(OUT)/synth.v: $(RTL_FILES) flow/config.mk $(FUNC_SDC)
+$(OUT)/synth.v: $(STAMPS)/synth.sha1
 	mkdir -p $(OUT)/logs $(OUT)/reports
 	$(ORFS) synth
 	cp $(ORFS_WORK)/results/asap7/$(DESIGN)/base/1_2_yosys.v $@
@@ -39,25 +61,25 @@ $(OUT)/synth.v: $(RTL_FILES) flow/config.mk $(FUNC_SDC)
 # Floorplan, pins, grid and scan flops
 floorplan: $(OUT)/2_floorplan.odb
 
-$(OUT)/2_floorplan.odb: $(OUT)/synth.v flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/power.tcl flow/scan_swap.tcl $(FUNC_SDC)
+$(OUT)/2_floorplan.odb: $(OUT)/synth.v $(STAMPS)/floorplan.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(OUT)/logs/2_floorplan.log
 
 # Global placement, scan chains, repair and placed timing
 place: $(OUT)/3_place.odb
 
-$(OUT)/3_place.odb: $(OUT)/2_floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/vt_share.tcl $(FUNC_SDC)
+$(OUT)/3_place.odb: $(OUT)/2_floorplan.odb $(STAMPS)/place.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/logs/3_place.log
 
 # Clock tree, with setup and hold repair at both corners
 cts: $(OUT)/4_cts.odb
 
-$(OUT)/4_cts.odb: $(OUT)/3_place.odb flow/setup.tcl flow/cts.tcl flow/clock_sram.tcl flow/vt_share.tcl $(FUNC_SDC)
+$(OUT)/4_cts.odb: $(OUT)/3_place.odb $(STAMPS)/cts.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(OUT)/logs/4_cts.log
 
 # Global and detailed routing, fill
 route: $(OUT)/5_route.odb
 
-$(OUT)/5_route.odb: $(OUT)/4_cts.odb flow/setup.tcl flow/route.tcl $(FUNC_SDC)
+$(OUT)/5_route.odb: $(OUT)/4_cts.odb $(STAMPS)/route.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/logs/5_route.log
 
 # Final database for sign-off
@@ -112,6 +134,14 @@ check-fault: $(OUT)/3_place.odb
 # Scan shift, four-state, gather latency and SLVT share, on the final database when it exists
 own-checks: $(OUT)/3_place.odb
 	scripts/own_checks.sh
+
+# Sign-off: every stage to GDS, the signoff command on every mode and corner, then the own checks
+# Both parts run even when the first fails, and the target fails if either does.
+signoff: $(OUT)/final.gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
 
 # Continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants

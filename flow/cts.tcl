@@ -37,7 +37,8 @@ estimate_parasitics -placement
 report_stage 4_1_tree
 
 # Repair setup, then hold at both corners
-repair_timing -setup -repair_tns 100
+# Keep 25 ps of margin, since the route stage repairs nothing after global routing, where wires cost up to 50 ps.
+repair_timing -setup -repair_tns 100 -setup_margin 25
 repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
@@ -45,7 +46,7 @@ optimize_mirroring
 # Hold the SLVT share
 estimate_parasitics -placement
 if {[limit_vt_share SL 0.25]} {
-    repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+    repair_timing -setup -repair_tns 100 -setup_margin 25 -skip_vt_swap -skip_crit_vt_swap
     detailed_placement
 }
 estimate_parasitics -placement

@@ -1,4 +1,4 @@
-# Scan enable tree
+# Enable trees
 
 # Split {x y item} points by the median of their wider extent until each group holds at most size points
 proc split_points {points size} {
@@ -15,14 +15,13 @@ proc split_points {points size} {
         [split_points [lrange $sorted $half end] $size]]
 }
 
-# Build a balanced buffer tree for the scan enable from its port, in place of the buffers that repair left there.
+# Build a balanced buffer tree below a net, in place of the buffers that repair left there, and return its top buffer.
 # Repair left to itself chains slew buffers along a net of this fanout, which costs over a nanosecond.
-proc build_enable_tree {port_name} {
+proc build_buffer_tree {root label} {
     set block [ord::get_db_block]
     set db [ord::get_db]
 
-    # Find every sink behind the buffers below the port
-    set root [[$block findBTerm $port_name] getNet]
+    # Find every sink behind the buffers below the net
     set sinks {}
     set buffers {}
     set pending [list $root]
@@ -73,7 +72,7 @@ proc build_enable_tree {port_name} {
             set ys [lmap point $group {lindex $point 1}]
             set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $group]))}]
             set y [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $group]))}]
-            set name "scan_enable_tree_${level}_$index"
+            set name "${label}_tree_${level}_$index"
             set buffer [odb::dbInst_create $block $master $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
@@ -93,10 +92,37 @@ proc build_enable_tree {port_name} {
         incr level
     }
 
-    # Move the top buffer beside the port, so that the port drives a short wire
-    set top [[lindex $points 0 2] getInst]
+    utl::info FLW 35 "$label: [llength $sinks] sinks under $total buffers in $level levels, [llength $buffers] old buffers removed."
+    return [[lindex $points 0 2] getInst]
+}
+
+# Give the scan enable its tree, with the top buffer beside the port so that the port drives a short wire
+proc build_enable_tree {port_name} {
+    set block [ord::get_db_block]
+    set top [build_buffer_tree [[$block findBTerm $port_name] getNet] "scan_enable"]
     set pin_box [lindex [[lindex [[$block findBTerm $port_name] getBPins] 0] getBoxes] 0]
     set core [$block getCoreArea]
     $top setLocation [expr {[$core xMin] + [ord::microns_to_dbu 1.0]}] [$pin_box yMin]
-    utl::info FLW 35 "Scan enable: [llength $sinks] sinks under $total buffers in $level levels, [llength $buffers] old buffers removed."
+}
+
+# Give the output of one register its tree, with the top buffer beside the register
+proc build_register_tree {pattern label} {
+    set block [ord::get_db_block]
+    set registers [get_cells $pattern]
+    if {[llength $registers] != 1} {
+        utl::error FLW 36 "Expected one register for $pattern, found [llength $registers]."
+    }
+    set register [$block findInst [get_full_name [lindex $registers 0]]]
+    set output {}
+    foreach iterm [$register getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output [$iterm getNet]
+        }
+    }
+    if {$output eq {}} {
+        utl::error FLW 37 "Register $pattern drives no net."
+    }
+    set top [build_buffer_tree $output $label]
+    lassign [$register getLocation] x y
+    $top setLocation $x $y
 }

@@ -20,9 +20,11 @@ report_stage 3_1_global_place
 # Stitch the scan chains
 stitch_scan_chains 8 $out/reports/scan_chains.txt
 
-# Buffer the ports, give the scan enable its tree, and repair slew, capacitance and fanout
+# Buffer the ports, give the scan enable and the registered stall their trees, and repair slew, capacitance and fanout
+# The registered stall holds every mapper stage, about 2,600 enables a lane, one cycle after the stall decision.
 buffer_ports
 build_enable_tree scan_en
+build_register_tree "u_address_stage.stall_q*" "stall"
 detailed_placement
 estimate_parasitics -placement
 repair_design
@@ -31,14 +33,15 @@ report_stage 3_2_repair_design
 
 # Repair setup timing
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+# Keep 25 ps of margin, since the route stage repairs nothing after global routing, where wires cost up to 50 ps.
+repair_timing -setup -repair_tns 100 -setup_margin 25
 detailed_placement
 optimize_mirroring
 
 # Hold the SLVT share to the specification's limit, and recover without Vt swaps if cells had to go back to LVT
 estimate_parasitics -placement
 if {[limit_vt_share SL 0.25]} {
-    repair_timing -setup -repair_tns 100 -skip_vt_swap -skip_crit_vt_swap
+    repair_timing -setup -repair_tns 100 -setup_margin 25 -skip_vt_swap -skip_crit_vt_swap
     detailed_placement
 }
 estimate_parasitics -placement

@@ -50,7 +50,7 @@ run_check four_state "FOUR STATE" scripts/four_state.sh
 run_check gather_latency "GATHER LATENCY" env GATHER_DATABASE="$database" $openroad_run scripts/gather_latency.tcl
 run_check vt_share "VT SHARE" env VT_DATABASE="$database" $openroad_run scripts/vt_share.tcl
 
-echo "own checks: $passed passed, $failed failed"
+echo "checks: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
     echo "own checks: failed ${failures[*]}"
     exit 1
