@@ -92,4 +92,45 @@ scripts gave +1.2 ps of setup at SS and +6.1 ps of hold at FF after 1,568 hold
 buffers. A trial global route estimated -43.9 ps, with the worst paths on the
 fanout of the registered stall (``u_address_stage.stall_q`` to the mapper
 stage enables) and on ``s_axis_tvalid`` to the enables of the input register.
-Both are RTL fixes and are the next work. Detailed routing has not completed.
+Both were fixed before the next run.
+
+Stall tree and margin
+=====================
+
+``latur_sc_stream_input`` now loads its data registers whenever its stage is
+open, so ``s_axis_tvalid`` reaches only the valid flags. The registered stall
+gets a balanced four-level tree from its register, as ``scan_en`` does:
+
+.. code-block:: text
+
+   [INFO FLW-0035] stall: 3032 sinks under 147 buffers in 4 levels, 79 old buffers removed.
+
+Because the route stage repairs nothing after global routing, setup repair at
+placement and after the tree now keeps 25 ps of margin. ``make place`` on
+commit ``f6d23b2``:
+
+.. code-block:: text
+
+   [INFO FLW-0070] 3_3_place: WNS 7.3 ps, TNS 0 ps, 92598 instances, 17054 um2, 331 s into the stage.
+   [INFO FLW-0052] SL cells: 16842 of 86916 (19.4%).
+
+The two reset-to-port paths hold the worst slack at +7.3 ps, since their
+wire and gate are already short. Every other path has at least +54 ps, where
+the stall paths had +3.8 ps before the tree.
+
+Trial route
+===========
+
+A trial clock tree and route on the placement of ``e939283`` gave 2,977 hold
+buffers and +3.3 ps of setup after the tree, and at global routing:
+
+.. code-block:: text
+
+   Total          4990294        727575           14.58%             0 /  0 /  0
+   [INFO FLW-0070] 5_1_global_route: WNS -49.8 ps, TNS -7568 ps, 96657 instances, 17506 um2
+   [INFO DRT-0199]   Number of violations = 16872.
+
+There was no overflow. The first detailed routing pass took about 20 minutes
+and 29.7 GB at 8 threads. The run was stopped in its second pass to free the
+memory for a route of the fixed design, so it gives no final violation count
+or routed timing.

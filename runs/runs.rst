@@ -79,3 +79,23 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - not run
      - 17,520
      - placement.rst
+   * - Placement, stall tree and margin
+     - ``f6d23b2``
+     - placement
+     - +7.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 17,054
+     - placement.rst
+   * - Trial route
+     - ``e939283`` placement, ``b85793d`` scripts
+     - detailed routing, stopped in its second pass
+     - -49.8 (global route estimate)
+     - -7,568
+     - +10 margin repaired at the tree (2,977 hold buffers)
+     - 0 (14.6% used)
+     - 16,872 after the first pass
+     - 17,506
+     - placement.rst

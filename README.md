@@ -15,24 +15,24 @@ macros.
 
 The design is **not signed off**. The RTL, bench and flow through global
 placement are in place; clock tree, routing, GDS and the full sign-off run are
-the next work. Placement figures come from `make place` on commit `e939283`,
+the next work. Placement figures come from `make place` on commit `f6d23b2`,
 function figures from `signoff run --only lock,design,bench,coverage,mutants`
-on commit `c060117`. The picture is the placed design of `e939283`.
+on the same commit. The picture is the placed design of `f6d23b2`.
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
-| Clock, func mode | 889 ps, setup and hold at SS and FF | placed WNS +2.2 ps, TNS 0 at SS (placement parasitics, before the tree); hold not yet repaired | `make place` |
+| Clock, func mode | 889 ps, setup and hold at SS and FF | placed WNS +7.3 ps (reset-to-port paths; +54 ps on every other path), TNS 0 at SS, placement parasitics, before the tree; hold not yet repaired | `make place` |
 | Clock, shift mode | 10 ns | not run | |
 | Input delay, range-line stream | 330 ps | in the SDC; `signoff --early` sdc passes | early run |
 | Output delay, pixel stream | 355 ps | in the SDC; `signoff --early` sdc passes | early run |
 | Gather latency | at most 4 cycles | 4 cycles (netlist count; RTL assertion in every bench run) | `scripts/gather_latency.tcl` |
-| SLVT share | at most 25% of cells | 22.3% at placement | `scripts/vt_share.tcl` |
+| SLVT share | at most 25% of cells | 19.4% at placement | `scripts/vt_share.tcl` |
 | Static IR drop | 3% per rail | not run | |
 | Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1) | sign-off bench |
-| Utilization at freeze | 46% | 45.9% at the floorplan, 46.2% placed (outline 232.09 x 165.78 um, not yet frozen) | `make check` |
-| Planned size | about 50,000 cells | 88,585 synthesized, 86,519 placed (planned size corrected, see `runs/trial_synthesis.rst`) | `make place` |
+| Utilization at freeze | 46% | 45.96% at the floorplan, 46.4% placed (outline 232.09 x 165.78 um, not yet frozen) | `make check` |
+| Planned size | about 50,000 cells | 88,770 synthesized, 86,916 placed (planned size corrected, see `runs/trial_synthesis.rst`) | `make place` |
 | Bench coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants |
 
@@ -60,8 +60,10 @@ freeze.
   exercised by `case=edges` (302 cycles) and the back-end unit test.
 - The SRAM clock pins land 4 to 61 ps before the flops' mean arrival in the
   trial tree, not a steady 40 ps.
-- A trial global route estimates -43.9 ps on the stall fanout and on the input
-  register's enables. Both are RTL fixes still to be made.
+- Detailed routing has not completed on this design. A trial on the
+  placement of `e939283` reached global routing with no overflow (14.6% of
+  the routing resources used) and an estimated WNS of -49.8 ps, and its first
+  detailed routing pass left 16,872 violations in 29.7 GB at 8 threads.
 
 ## Using the repository
 
