@@ -94,7 +94,7 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - detailed routing, stopped in its second pass
      - -49.8 (global route estimate)
      - -7,568
-     - +10 margin repaired at the tree (2,977 hold buffers)
+     - repaired at the tree with 2,977 buffers; figure not kept
      - 0 (14.6% used)
      - 16,872 after the first pass
      - 17,506
