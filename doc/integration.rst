@@ -118,12 +118,14 @@ the chip add. The limit is therefore shared between the levels.
    * - Left for the chip's own straps
      - 1% per rail
    * - Chip M8 strap pitch, ``m8_strap_pitch_um``
-     - to be filled from the chip floorplan
+     - 21.6 um, assumed until the chip floorplan gives it
    * - Power of each SRAM macro, assumed
      - 5 mW (40 mW for the eight macros)
 
 The block's IR analysis feeds each rail only at the crossings of its M7 pins
-with M8 straps at the pitch ``m8_strap_pitch_um``. If the chip's straps are
+with M8 straps at the pitch ``m8_strap_pitch_um``, 7 straps across the core,
+which gives 147 feed points a rail. ``scripts/feed_points.tcl`` writes them
+from the floorplan into ``signoff/latur_sc.sources.toml``. If the chip's straps are
 laid out at a wider pitch, the block's figure no longer holds and the
 analysis must be repeated with that pitch.
 

@@ -1,4 +1,4 @@
-include = "signoff/latur_sc.limits.toml"
+include = ["signoff/latur_sc.limits.toml", "signoff/latur_sc.sources.toml"]
 design = "design.json"
 
 [files]
@@ -54,3 +54,8 @@ build = "env FAULT_DATABASE=build/latur_sc/3_place.odb openroad -no_init -no_spl
 command = "env VT_DATABASE=build/latur_sc/3_place.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl"
 says = "over the specification's limit of 25%"
 needs = ["build/latur_sc/3_place.odb"]
+
+# Power over the workload's traffic, fed at the chip's M8 crossings (signoff/latur_sc.sources.toml)
+[power]
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
