@@ -1,9 +1,4 @@
-"""Latur-SC mapper tables
-
-Seed and interpolation tables of the geometry mapper, shared by the
-reference model and the RTL. Running this file writes the table ROMs
-under rtl/ (python3 model/tables.py).
-"""
+"""Latur-SC mapper tables"""
 import math
 import os
 
@@ -64,5 +59,6 @@ def write_roms(rtl_dir):
         print(f"wrote {path}")
 
 
+# Write the ROMs of the RTL from the same tables that the model reads
 if __name__ == "__main__":
     write_roms(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl"))

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Gather network wire note
-
-Reads a routed DEF and the technology LEF, and prints the gather network's
-wire length by layer and its share of the routing tracks in the centre band.
-"""
+"""Gather network wire note"""
 import argparse
 import os
 import re
