@@ -43,11 +43,13 @@ FLOORPLAN_SOURCES := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/power.
 PLACE_SOURCES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/vt_share.tcl $(FUNC_SDC)
 CTS_SOURCES := flow/setup.tcl flow/cts.tcl flow/clock_sram.tcl flow/vt_share.tcl $(FUNC_SDC)
 ROUTE_SOURCES := flow/setup.tcl flow/route.tcl $(FUNC_SDC)
+FILL_SOURCES := flow/setup.tcl flow/fill.tcl
 $(eval $(call content_stamp,synth,$(SYNTH_SOURCES)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SOURCES)))
 $(eval $(call content_stamp,place,$(PLACE_SOURCES)))
 $(eval $(call content_stamp,cts,$(CTS_SOURCES)))
 $(eval $(call content_stamp,route,$(ROUTE_SOURCES)))
+$(eval $(call content_stamp,fill,$(FILL_SOURCES)))
 
 # Synthesis
 synth: $(OUT)/synth.v
@@ -79,8 +81,12 @@ $(OUT)/4_cts.odb: $(OUT)/3_place.odb $(STAMPS)/cts.sha1
 # Global and detailed routing, fill
 route: $(OUT)/5_route.odb
 
-$(OUT)/5_route.odb: $(OUT)/4_cts.odb $(STAMPS)/route.sha1
+$(OUT)/5_2_route.odb: $(OUT)/4_cts.odb $(STAMPS)/route.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/logs/5_route.log
+
+# Fill, then the routed database, DEF and netlist
+$(OUT)/5_route.odb: $(OUT)/5_2_route.odb $(STAMPS)/fill.sha1
+	$(STAGE_ENV) $(OPENROAD) flow/fill.tcl 2>&1 | tee $(OUT)/logs/5_fill.log
 
 # Final database for sign-off
 final: $(OUT)/final.odb

@@ -25,13 +25,6 @@ report_stage 5_1_global_route
 # Route in detail on the layers set up above, M2 to M7
 detailed_route -output_drc $out/reports/5_3_route_drc.rpt -save_guide_updates -verbose 1
 
-# Fill the rows
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
-# Save the routed design, its DEF and netlist
-write_db $out/5_route.odb
-write_def $out/5_route.def
-write_verilog $out/5_route.v
-utl::info FLW 90 "Routed design written to $out/5_route.odb."
+# Save the routed design before fill, so that fill starts again from here
+write_db $out/5_2_route.odb
+utl::info FLW 90 "Routed design written to $out/5_2_route.odb."
