@@ -21,7 +21,7 @@ def read_layers(lef_path):
     with open(lef_path) as handle:
         for line in handle:
             words = line.split()
-            if len(words) >= 2 and words[0] == "LAYER" and name is None:
+            if len(words) == 2 and words[0] == "LAYER" and name is None:
                 name = words[1]
                 layers[name] = {}
             elif name and words[:1] == ["END"] and len(words) == 2 and words[1] == name:
