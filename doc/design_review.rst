@@ -87,7 +87,7 @@ Findings
      - The reset runs (``reset=mid``, ``reset=held_in``, ``reset=held_out``)
        with the assertion that no handshake completes while ``rst_n`` is low,
        and the path in sign-off timing
-     - bench passes (commit ``c060117``); path timed at placement, sign-off timing planned
+     - bench passes (commit ``c060117``); the path meets setup at SS in sign-off timing (commit ``f048854``)
    * - R7
      - A tile of about 800 pixels keeps two lanes busy for only 400 of its 513
        load cycles, and the first load is never hidden, so a short window
@@ -118,7 +118,7 @@ Findings
      - Trial floorplan with global routing of the macro nets and no overflow
        in the pin channels, and the floorplan check holding orientations to
        R0 and MY
-     - floorplan check passes on the placed design; global routing planned
+     - global routing with no overflow and detailed routing with no violation (commit ``f048854``); floorplan check passes
    * - R10
      - Fed at the chip's M8 crossings, the block's own drop could use the
        whole 3%, and the chip's straps add to it.
@@ -127,7 +127,7 @@ Findings
        feed points, and the integration notes state the split and the M8
        pitch.
      - Sign-off ``ir`` with the sources at the M8 crossings
-     - planned
+     - sign-off ``ir``: 1.40% static drop at the modelled M8 crossings (commit ``f048854``)
    * - R11
      - The macro's 50 ps hold time at every corner leaves each of the 592
        SRAM inputs 22 to 30 ps short at FF, which needs 600 to 1,200 hold
@@ -137,7 +137,7 @@ Findings
        about 580 ps of slack.
      - Hold at FF in sign-off timing, and the hold buffer count in the run
        record
-     - planned
+     - sign-off hold at FF +1.7 ps with 2,797 hold buffers in all (commit ``f048854``)
    * - R12
      - Turned macros in rows of four took 4 x 42 + 24 = 192 um, the whole core
        width, and utilization counted over the area left by the macros gave a

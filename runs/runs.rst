@@ -99,3 +99,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 16,872 after the first pass
      - 17,506
      - placement.rst
+   * - First full route
+     - ``f048854``
+     - GDS and sign-off by groups
+     - +3.2 (sign-off, SS)
+     - 0
+     - +1.7 (sign-off, FF)
+     - 0 (14.1% used)
+     - 0
+     - 17,357
+     - route.rst

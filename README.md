@@ -11,28 +11,32 @@ AXI4-Stream and pixels leave on a 32-bit AXI4-Stream. The block `latur_sc` is
 hardened flat in ASAP7 at 1.125 GHz (889 ps) with eight `fakeram_256x64`
 macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL, bench and flow through global
-placement are in place; clock tree, routing, GDS and the full sign-off run are
-the next work. Placement figures come from `make place` on commit `f6d23b2`,
+The design is **not signed off**. It is routed to GDS, and the sign-off
+checks, run by groups on the routed design, pass except the slew limit on six
+pins at the fast corner. A whole sign-off run in one command, with the project
+checks, has not been made yet. Routed figures come from `make gds` and
+`signoff run --only timing|layout|decks|logic|gatesim` on commit `f048854`;
 function figures from `signoff run --only lock,design,bench,coverage,mutants`
-on the same commit. The picture is the placed design of `f6d23b2`.
+on commit `f6d23b2`, whose RTL is the same. The records are in `runs/`.
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
-| Clock, func mode | 889 ps, setup and hold at SS and FF | placed WNS +7.3 ps (reset-to-port paths; +54 ps on every other path), TNS 0 at SS, placement parasitics, before the tree; hold not yet repaired | `make place` |
-| Clock, shift mode | 10 ns | not run | |
-| Input delay, range-line stream | 330 ps | in the SDC; `signoff --early` sdc passes | early run |
-| Output delay, pixel stream | 355 ps | in the SDC; `signoff --early` sdc passes | early run |
+| Clock, func mode | 889 ps, setup and hold at SS and FF | setup +3.2 ps at SS, hold +1.7 ps at FF | sign-off slack |
+| Clock, shift mode | 10 ns | setup +3.82 ns, hold +1.7 ps | sign-off slack |
+| Input delay, range-line stream | 330 ps | met, in the SDC from the mean clock arrival | sign-off sdc, slack |
+| Output delay, pixel stream | 355 ps | met, in the SDC from the mean clock arrival | sign-off sdc, slack |
+| Slew, capacitance, fanout | Liberty and SDC limits | **6 pins over the 0.32 ns slew limit at FF** (worst 0.3212 ns) | sign-off electrical |
 | Gather latency | at most 4 cycles | 4 cycles (netlist count; RTL assertion in every bench run) | `scripts/gather_latency.tcl` |
-| SLVT share | at most 25% of cells | 19.4% at placement | `scripts/vt_share.tcl` |
-| Static IR drop | 3% per rail | not run | |
+| SLVT share | at most 25% of cells | 18.8% after the clock tree | flow report, `scripts/vt_share.tcl` |
+| Static IR drop | 3% per rail | 1.40% (9.8 mV), fed at the modelled M8 crossings | sign-off ir |
+| DRC, LVS | no error beyond a stock block's | 0, clean | sign-off drc, lvs |
 | Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1) | sign-off bench |
-| Utilization at freeze | 46% | 45.96% at the floorplan, 46.4% placed (outline 232.09 x 165.78 um, not yet frozen) | `make check` |
-| Planned size | about 50,000 cells | 88,770 synthesized, 86,916 placed (planned size corrected, see `runs/trial_synthesis.rst`) | `make place` |
+| Utilization at freeze | 46% | 45.96% at the floorplan (outline 232.09 x 165.78 um, not yet declared frozen) | `make check` |
+| Planned size | about 50,000 cells | 88,762 synthesized, 91,056 placed and routed (planned size corrected, see `runs/trial_synthesis.rst`) | sign-off size, placement |
 | Bench coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants |
 
@@ -40,13 +44,13 @@ on the same commit. The picture is the placed design of `f6d23b2`.
 
 Closed: the specification and interface documents, the bit-exact reference
 model, the full-size RTL, the self-checking bench (12 runs) with coverage and
-mutants, the lane count, and the flow through global placement on the
-designed floorplan.
+mutants, the lane count, the flow to GDS on the designed floorplan, and the
+sign-off checks named above. The gather network's wire note is in
+`runs/route.rst`.
 
-Open, each with its figure in `signoff/pending`: the clock tree, routing,
-GDS and the whole sign-off run (timing at both corners in both modes,
-power, IR drop, DRC, LVS), the own checks on the final netlist, and RTL
-freeze.
+Open, each in `signoff/pending`: the six slew misses at FF (an ECO on the
+routed database), one whole sign-off run with the project checks and its
+record, and RTL and outline freeze.
 
 ## Known weaknesses
 
@@ -58,12 +62,10 @@ freeze.
   sign-off tool's proof did not settle them within its time.
 - The workload shows no forced write cycles at one lane; forced writes are
   exercised by `case=edges` (302 cycles) and the back-end unit test.
-- The SRAM clock pins land 4 to 61 ps before the flops' mean arrival in the
-  trial tree, not a steady 40 ps.
-- Detailed routing has not completed on this design. A trial on the
-  placement of `e939283` reached global routing with no overflow (14.6% of
-  the routing resources used) and an estimated WNS of -49.8 ps, and its first
-  detailed routing pass left 16,872 violations in 29.7 GB at 8 threads.
+- The SRAM clock pins land between 4 and 61 ps before the flops' mean
+  arrival, not a steady 40 ps; hold at FF passes with +1.7 ps.
+- Setup and hold margins are small (+3.2 ps and +1.7 ps), and the route stage
+  repairs nothing after global routing.
 
 ## Using the repository
 
