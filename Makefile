@@ -8,7 +8,8 @@ PROJECT   := $(CURDIR)
 BUILD     := build
 OUT       := $(BUILD)/$(DESIGN)
 ORFS_WORK := $(abspath $(BUILD))/orfs
-NUM_CORES ?= 6
+# Every stage runs at this thread count, since the placer and router give the same result only at the same count
+NUM_CORES ?= 12
 
 RTL_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/*.sv))
 FUNC_SDC  := constraints/latur_sc_func.sdc
@@ -24,7 +25,7 @@ ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE_ENV := FLOW_OUT=$(OUT) FLOW_THREADS=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final gds picture check check-fault own-checks signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds picture check check-fault own-checks signoff ci clean FORCE
 all: gds
 
 # Content stamps of each stage's sources
@@ -43,12 +44,14 @@ FLOORPLAN_SOURCES := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/power.
 PLACE_SOURCES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/vt_share.tcl $(FUNC_SDC)
 CTS_SOURCES := flow/setup.tcl flow/cts.tcl flow/clock_sram.tcl flow/vt_share.tcl $(FUNC_SDC)
 ROUTE_SOURCES := flow/setup.tcl flow/route.tcl $(FUNC_SDC)
+ECO_SOURCES := flow/setup.tcl flow/eco.tcl flow/vt_share.tcl $(FUNC_SDC)
 FILL_SOURCES := flow/setup.tcl flow/fill.tcl
 $(eval $(call content_stamp,synth,$(SYNTH_SOURCES)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SOURCES)))
 $(eval $(call content_stamp,place,$(PLACE_SOURCES)))
 $(eval $(call content_stamp,cts,$(CTS_SOURCES)))
 $(eval $(call content_stamp,route,$(ROUTE_SOURCES)))
+$(eval $(call content_stamp,eco,$(ECO_SOURCES)))
 $(eval $(call content_stamp,fill,$(FILL_SOURCES)))
 
 # Synthesis
@@ -84,8 +87,14 @@ route: $(OUT)/5_route.odb
 $(OUT)/5_2_route.odb: $(OUT)/4_cts.odb $(STAMPS)/route.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(OUT)/logs/5_route.log
 
+# ECO on the routed design: nets near the slew limit are split and routed again, and the design is extracted
+eco: $(OUT)/5_3_eco.odb
+
+$(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(STAMPS)/eco.sha1
+	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/logs/5_3_eco.log
+
 # Fill, then the routed database, DEF and netlist
-$(OUT)/5_route.odb: $(OUT)/5_2_route.odb $(STAMPS)/fill.sha1
+$(OUT)/5_route.odb: $(OUT)/5_3_eco.odb $(STAMPS)/fill.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/fill.tcl 2>&1 | tee $(OUT)/logs/5_fill.log
 
 # Final database for sign-off
@@ -95,6 +104,7 @@ $(OUT)/final.odb: $(OUT)/5_route.odb
 	cp $(OUT)/5_route.odb $@
 	cp $(OUT)/5_route.def $(OUT)/final.def
 	cp $(OUT)/5_route.v $(OUT)/final.v
+	cp $(OUT)/5_3_eco.spef $(OUT)/final.spef
 
 # GDS streamed from the DEF with the platform's cell layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -142,10 +152,12 @@ own-checks: $(OUT)/3_place.odb
 	scripts/own_checks.sh
 
 # Sign-off: every stage to GDS, the signoff command on every mode and corner, then the own checks
-# Both parts run even when the first fails, and the target fails if either does.
+# Both parts run even when the first fails, and the target fails if either does. SIGNOFF_ARGS=--record renews the
+# run record.
+SIGNOFF_ARGS ?=
 signoff: $(OUT)/final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh || status=1; \
 	exit $$status
 
