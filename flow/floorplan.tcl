@@ -31,19 +31,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the outline
-# The core holds cells and macros at 46% utilization. The die keeps the aspect ratio of 1.4 with the long edge south.
-set utilization 0.46
-set aspect 1.4
+# Outline, frozen at RTL freeze
+# It was sized from the synthesized netlist, 11,284 um2 of cells and 5,618 um2 of macros at 46% utilization, with the
+# aspect ratio of 1.4 and the long edge south: 614 rows by 4,298 sites, a die of 232.092 x 165.78 um. The figures
+# below are the same products of rows and sites that the sizing gave, so the die is unchanged to the unit.
 set margin 2.16
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2.0 * $margin * ($aspect + 1.0)}]
-set constant [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
-set die_height [expr {round($die_height / $row_height) * $row_height}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
+set die_rows 614
+set die_sites 4298
+set die_height [expr {$die_rows * $row_height}]
+set die_width [expr {$die_sites * $site_width}]
 set core_width [expr {$die_width - 2.0 * $margin}]
 set core_height [expr {$die_height - 2.0 * $margin}]
 utl::info FLW 10 [format "Cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%." \

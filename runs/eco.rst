@@ -1,0 +1,71 @@
+=====================
+Slew ECO on the route
+=====================
+
+The routed design of commit ``f048854`` failed the slew limit of 0.32 ns at
+the fast corner on six pins, in both modes (``signoff run --only timing``):
+
+.. code-block:: text
+
+   fail slew/func/FF: 6 pins over; worst _117207_/A2 0.3212 ns (at most 0.32), _117206_/B 0.3212 ns (at most 0.32)
+   fail slew/shift/FF: 6 pins over; worst _117207_/A2 0.3212 ns (at most 0.32), _117206_/B 0.3212 ns (at most 0.32)
+
+Diagnosis
+=========
+
+All six pins are loads of one net, ``net7204``, driven by ``place7204``, a
+``BUFx24_ASAP7_75t_L`` that placement repair put on a select of the tile
+buffer's queue: 76 loads (NOR2 and AO21 pairs) spread over about 20 x 30 um,
+56.8 to 86.8 fF. Its route, read from the routed database, is 44.8 um on M2,
+57.1 um on M3, 12.0 um on M4 and 279 vias. The driver's own output slew was
+about 13 ps; the far loads saw 0.32 ns, so the wire, not the driver, set the
+slew. Neither Liberty nor the SDC limits fanout, and placement repair saw the
+net through placement parasitics, which undercount a route on M2 and M3.
+
+Swapping the driver to ``BUFx24_ASAP7_75t_SL`` on the routed database gained
+about 1 ps, which cleared the limit by a fraction of a picosecond and left 17
+pins within 10 ps of it. It was not kept.
+
+Fix
+===
+
+``flow/eco.tcl`` runs as its own stage (``make eco``) between routing and
+fill, on ``5_2_route.odb``:
+
+1. extract the routed wires with the platform's rules and its cut
+   resistances, and time both corners with the built tree's port budgets;
+2. list the pins within 10 ps of the 0.32 ns limit; every line of the report
+   must parse, and the stage stops if one does not;
+3. split each such net: a ``BUFx12f_ASAP7_75t_L`` at the centroid of the
+   farther half of its loads, by distance from the driver, takes those loads;
+4. legalise the new buffers alone, every other cell locked;
+5. take the wires off the changed nets and guide them globally; then take the
+   wires off every other signal net and route all of them again in the guides
+   of the route stage. A first attempt kept the other nets' wires: a new
+   session's detailed router routed every guided net over them, passed
+   850,000 violations at 40% of its first pass, and was stopped;
+6. extract and time again; a pin still within the margin, a router marker, or
+   a setup or hold miss that the ECO causes stops the stage.
+
+Result
+======
+
+From ``build/latur_sc/logs/5_3_eco.log`` (commit ``2f7e32c``, 12 threads):
+
+.. code-block:: text
+
+   [INFO FLW-0070] 5_3_eco_before: WNS 3.2 ps, TNS 0 ps, 96738 instances, 17523 um2, 95 s into the stage.
+   [INFO FLW-0102] 18 pins within 10.0 ps of the 320.0 ps slew limit.
+   [INFO FLW-0105] Net net7204: eco_split_012547 at (115.8, 54.5) um takes 38 of its 76 loads.
+   [INFO FLW-0111] Wires taken off 2 nets: net7204 eco_split_net_012539.
+   [INFO FLW-0112] Wires taken off 91114 more nets, to be routed again in their guides.
+   [INFO DRT-0199]   Number of violations = 17174.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:49:02, elapsed time = 00:21:42, memory = 29358.97 (MB), peak = 32897.26 (MB)
+   [INFO FLW-0070] 5_3_eco_after: WNS 4.1 ps, TNS 0 ps, 96739 instances, 17523 um2, 1596 s into the stage.
+   [INFO FLW-0107] Setup 3.2 to 4.1 ps, hold 2.5 to 1.2 ps, 1 buffers added.
+
+The stage took 27 minutes, 22 of them in detailed routing, at a peak of
+32.9 GB. The slew report after it lists no pin within 10 ps of the limit.
+The sign-off figures of the ECO design are in ``runs/runs.rst`` and the
+README.
