@@ -120,6 +120,7 @@ utl::info FLW 102 "[llength $violators] pins within $slew_margin ps of the $slew
 if {![llength $violators]} {
     utl::info FLW 110 "Nothing to repair: the routed design is saved unchanged."
     set buffers {}
+    file copy -force $out/5_2_route.odb $out/5_3_eco.new.odb
 } else {
     set buffers [split_nets $violators]
 
@@ -175,6 +176,12 @@ if {![llength $violators]} {
         utl::error FLW 113 "The detailed router left $markers violations ($out/reports/5_3_eco_drc.rpt)."
     }
 
+    # Save the routed wires as the router wrote them. Extraction puts each net's wire in tree order, in which some
+    # paths end in a stub of a few nanometres with no extension, and the GDS streamer then joins those paths and loses
+    # the stub (the sign-off wire check found 14 such losses when the design was saved after extraction).
+    global_connect
+    write_db $out/5_3_eco.new.odb
+
     # Extract again and check the result
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/5_3_eco.spef
@@ -200,8 +207,7 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
 }
 report_check_types -max_slew -max_capacitance -violators -digits 4 > $out/reports/5_3_eco_checks.rpt
 report_vt_share
-global_connect
 
-# Save the design for fill
-write_db $out/5_3_eco.odb
+# Keep the saved design for fill, now that every check has passed
+file rename -force $out/5_3_eco.new.odb $out/5_3_eco.odb
 utl::info FLW 92 "ECO design written to $out/5_3_eco.odb."
