@@ -49,7 +49,9 @@ Findings
        loads only in the cycle after a read of its bank.
      - ``case=halves`` on the RTL and on both netlists, and the RTL assertion
        on bank output register loads
-     - passes on the RTL (sign-off bench, commit ``c060117``); netlists planned
+     - passes on the RTL (sign-off bench, commit ``c060117``), and on the
+       synthesized and the routed netlist (sign-off gatesim, whole run on the
+       build of commit ``2f7e32c``)
    * - R3
      - With the lines of a tile sent one after another, all eight beats of a
        line go to one bank pair, and forced writes reach about 319 a tile

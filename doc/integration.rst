@@ -13,10 +13,11 @@ Outline and pins
 ================
 
 The block is a rectangle with an aspect ratio of 1.4 and its long edge south.
-The planned size gives a core of about 192 x 137 um, as the Latur-SC
-specification derives in its section Floorplan. The outline is fixed at RTL
-freeze from the measured area, and the LEF of the hand-off gives the final
-figure.
+The planned size gave a core of about 192 x 137 um, as the Latur-SC
+specification derives in its section Floorplan. The outline was fixed at RTL
+freeze from the measured area of the synthesized netlist at 46% utilization:
+a die of 232.092 x 165.78 um (614 rows by 4,298 sites) with a core of
+227.772 x 161.46 um, set in the floorplan script.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,9 @@ them.
 Hand-off
 ========
 
-The block is delivered with its routed database, GDS, LEF, Liberty, final
-netlist, SPEF and SDC, and with timing and IR reports at the slow and the fast
-corner. A short note from the routed database gives the gather network's wire
+The block is to be delivered with its routed database, GDS, LEF, Liberty,
+final netlist, SPEF and SDC, and with timing and IR reports at the slow and
+the fast corner. The flow builds the routed database, GDS, final netlist and
+SPEF (``build/latur_sc/final.*``), and the SDC is committed; the abstract LEF
+and the Liberty views are not built yet. A short note from the routed database gives the gather network's wire
 length and its track use by layer in the centre region.

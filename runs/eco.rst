@@ -69,3 +69,31 @@ The stage took 27 minutes, 22 of them in detailed routing, at a peak of
 32.9 GB. The slew report after it lists no pin within 10 ps of the limit.
 The sign-off figures of the ECO design are in ``runs/runs.rst`` and the
 README.
+
+First whole sign-off run on the ECO design
+==========================================
+
+``signoff run signoff/latur_sc.toml -j 12 --record`` on the build of commit
+``2f7e32c`` passed 26 checks, the slew limit among them, and failed three:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 242 s
+   PASS  slack        36 of 36 items passed, 248 s
+   FAIL  lvs          6 of 7 items passed, 250 s
+           fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS: on M2 at 46.734 10.683 um, ...
+   FAIL  drc          2 of 8 items passed, 668 s
+           fail rule/V1.M2.EN.2: 20241 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   FAIL  routing      4 of 18 items passed, 858 s
+           fail rules/Min_Area/M2: 23028 in .../routing/violations.txt ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   PASS  faults       4 of 4 items passed, 173 s
+   SIGNOFF FAIL latur_sc (not signed off): 26 passed; failed: routing, drc, lvs
+
+The stage had saved the database after its second extraction. Extraction
+drops the router's patches (the minimum-area and via-enclosure patches) and
+puts each wire in tree order, and the GDS streamer joined 14 of the
+tree-ordered paths and lost their end stubs. The route stage's database,
+saved before any extraction, had passed all three checks (``runs/route.rst``).
+Commit ``09b12b1`` saves the ECO design right after detailed routing and
+extracts afterwards for the stage's own checks; the ECO stage was run again.

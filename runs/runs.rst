@@ -109,3 +109,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 0
      - 17,357
      - route.rst
+   * - Slew ECO, saved after extraction
+     - ``2f7e32c``
+     - GDS and one whole sign-off run: routing, drc and lvs failed
+     - +4.1 (sign-off, SS)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0 (stage's own route)
+     - 20,241 V1.M2.EN.2 markers, 14 wires missing from the GDS
+     - 17,358
+     - eco.rst
