@@ -97,3 +97,16 @@ tree-ordered paths and lost their end stubs. The route stage's database,
 saved before any extraction, had passed all three checks (``runs/route.rst``).
 Commit ``09b12b1`` saves the ECO design right after detailed routing and
 extracts afterwards for the stage's own checks; the ECO stage was run again.
+
+Whole sign-off run on the ECO design saved before extraction
+============================================================
+
+The ECO stage of commit ``09b12b1`` gave the same figures as the first
+(setup 3.2 to 4.1 ps and hold 2.5 to 1.2 ps in the flow's timing, one buffer,
+0 router violations, 29 minutes), and the GDS streamer joined no path. The
+whole run ``signoff run signoff/latur_sc.toml -j 12 --record`` on it ended
+``SIGNOFF PASS latur_sc: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, record`` in 15.5 minutes; its output is ``runs/signoff_run.txt`` and
+its figures ``runs/signoff.csv``. Setup +4.1 ps at SS, hold +1.2 ps at FF,
+worst slew 0.3069 ns (SS) and 0.3026 ns (FF), 0 DRC markers beyond the stock
+rules on the 82 windows drawn, LVS trace clean, 0 router violations.

@@ -119,3 +119,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 20,241 V1.M2.EN.2 markers, 14 wires missing from the GDS
      - 17,358
      - eco.rst
+   * - Slew ECO, saved before extraction
+     - ``09b12b1``
+     - GDS and one whole sign-off run: SIGNOFF PASS
+     - +4.1 (sign-off, SS)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0 (stage's own route)
+     - 0 beyond stock markers, on 82 of 408 windows
+     - 17,358
+     - eco.rst, signoff_run.txt

@@ -13,44 +13,66 @@ macros.
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It is routed to GDS, and the sign-off
-checks, run by groups on the routed design, pass except the slew limit on six
-pins at the fast corner. A whole sign-off run in one command, with the project
-checks, has not been made yet. Routed figures come from `make gds` and
-`signoff run --only timing|layout|decks|logic|gatesim` on commit `f048854`;
-function figures from `signoff run --only lock,design,bench,coverage,mutants`
-on commit `f6d23b2`, whose RTL is the same. The records are in `runs/`.
+The design is **signed off**: one whole `signoff run signoff/latur_sc.toml
+-j 12 --record` on the routed design gave `SIGNOFF PASS latur_sc: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, record`
+(`runs/signoff_run.txt`, figures in `runs/signoff.csv`). The run judged the
+build of commit `09b12b1`, made stage by stage in one checkout: synthesis to
+routing as in `runs/route.rst`, then the slew ECO stage and fill
+(`runs/eco.rst`). The own checks (`scripts/own_checks.sh`) ran on the same
+build: `checks: 4 passed, 0 failed` (scan shift through all eight chains of the final netlist, four-state, gather latency 4 cycles, SLVT 18.83%; `runs/own_checks.txt`). Not yet done: `make signoff` from an empty `build/` on
+a fresh checkout, and the abstract LEF and Liberty hand-off views; both are
+in `signoff/pending`. Every figure below comes from that run unless its
+source says otherwise.
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
-| Clock, func mode | 889 ps, setup and hold at SS and FF | setup +3.2 ps at SS, hold +1.7 ps at FF | sign-off slack |
-| Clock, shift mode | 10 ns | setup +3.82 ns, hold +1.7 ps | sign-off slack |
+| Clock, func mode | 889 ps, setup and hold at SS and FF | setup +4.1 ps at SS, hold +1.2 ps at FF | sign-off slack |
+| Clock, shift mode | 10 ns | setup +3.82 ns, hold +1.2 ps | sign-off slack |
 | Input delay, range-line stream | 330 ps | met, in the SDC from the mean clock arrival | sign-off sdc, slack |
 | Output delay, pixel stream | 355 ps | met, in the SDC from the mean clock arrival | sign-off sdc, slack |
-| Slew, capacitance, fanout | Liberty and SDC limits | **6 pins over the 0.32 ns slew limit at FF** (worst 0.3212 ns) | sign-off electrical |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 0.3069 ns at SS and 0.3026 ns at FF against 0.32 ns, after the ECO stage (`runs/eco.rst`) | sign-off electrical |
+| Clock tree | none set; SRAM clocks about 40 ps early | insertion 328 ps at SS, skew 41.4 ps, clock slew 29.7 ps at TT | sign-off figures `clock_latency_ns`, `clock_skew_ns`, `clock_slew_ps` |
 | Gather latency | at most 4 cycles | 4 cycles (netlist count; RTL assertion in every bench run) | `scripts/gather_latency.tcl` |
-| SLVT share | at most 25% of cells | 18.8% after the clock tree | flow report, `scripts/vt_share.tcl` |
+| SLVT share | at most 25% of cells | 18.83% of the routed cells | `scripts/vt_share.tcl` on the final database |
 | Static IR drop | 3% per rail | 1.40% (9.8 mV), fed at the modelled M8 crossings | sign-off ir |
-| DRC, LVS | no error beyond a stock block's | 0, clean | sign-off drc, lvs |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the 27,622 markers in 13 rules that stock blocks break too, on 82 of 408 windows; LVS trace clean; 0 router violations | sign-off drc, lvs, routing |
 | Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1) | sign-off bench |
-| Utilization at freeze | 46% | 45.96% at the floorplan (outline 232.09 x 165.78 um, not yet declared frozen) | `make check` |
-| Planned size | about 50,000 cells | 88,762 synthesized, 91,056 placed and routed (planned size corrected, see `runs/trial_synthesis.rst`) | sign-off size, placement |
+| Utilization at freeze | 46% | 45.96% at the floorplan from the synthesized netlist; 47.65% placed and routed (outline 232.092 x 165.78 um, frozen) | `make check`, sign-off placement |
+| Planned size | about 50,000 cells | 88,762 synthesized, 91,057 placed and routed (planned size corrected, see `runs/trial_synthesis.rst`) | sign-off size, placement |
 | Bench coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants |
+| Power | none set | 100.7 mW at TT over the workload traffic | sign-off power |
+| Planted faults | each caught | 4 of 4 | sign-off faults |
+
+## RTL and outline freeze
+
+The RTL and the outline are frozen from commit `71bf7ff` on. The RTL last
+changed in commit `9699878`. The outline is 232.092 x 165.78 um (614 rows by
+4,298 sites, aspect 1.4, long edge south, core 227.772 x 161.46 um), sized
+from the synthesized netlist's 11,284 um² of cells and 5,618 um² of macros at
+46% utilization (45.96%), and now set as fixed figures in
+`flow/floorplan.tcl`; a floorplan run with the fixed figures wrote a DEF
+identical to the one it replaced. Placed and routed, the cells measure
+11,740 um² and utilization is 47.65% (sign-off placement, run of commit
+`09b12b1`). After freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the bit-exact reference
-model, the full-size RTL, the self-checking bench (12 runs) with coverage and
-mutants, the lane count, the flow to GDS on the designed floorplan, and the
-sign-off checks named above. The gather network's wire note is in
-`runs/route.rst`.
+model, the full-size RTL (frozen), the self-checking bench (12 runs) with
+coverage and mutants, the lane count, the flow to GDS on the frozen outline
+with the slew ECO as a stage of its own, the routed database, final netlist
+and SPEF in `build/latur_sc/final.*`, and every sign-off check, in one whole
+run that passed. The gather network's wire note is in `runs/route.rst`.
 
-Open, each in `signoff/pending`: the six slew misses at FF (an ECO on the
-routed database), one whole sign-off run with the project checks and its
-record, and RTL and outline freeze.
+Open, each in `signoff/pending`: `make signoff` from an empty build on a
+fresh checkout (`clean_rebuild`), the abstract LEF and Liberty views
+(`handoff_views`), and the planned size, whose locked ceiling of 100,000
+cells stands against the requirements' about 50,000 (`planned_size`).
 
 ## Known weaknesses
 
@@ -63,9 +85,19 @@ record, and RTL and outline freeze.
 - The workload shows no forced write cycles at one lane; forced writes are
   exercised by `case=edges` (302 cycles) and the back-end unit test.
 - The SRAM clock pins land between 4 and 61 ps before the flops' mean
-  arrival, not a steady 40 ps; hold at FF passes with +1.7 ps.
-- Setup and hold margins are small (+3.2 ps and +1.7 ps), and the route stage
-  repairs nothing after global routing.
+  arrival, not a steady 40 ps; hold at FF passes with +1.2 ps.
+- The DRC deck ran on 82 of the die's 408 windows, the sign-off tool's draw;
+  the other windows were not checked in this run.
+- Setup and hold margins are small (+4.1 ps and +1.2 ps). The route stage
+  repairs nothing after global routing, and the ECO stage repairs only slew.
+- The ECO stage routes every net again in the route stage's guides, since a
+  new session's detailed router routes every guided net over any wires it
+  finds; it takes about 27 minutes at 12 threads.
+- A clean rebuild of every stage from an empty `build/` followed by the whole
+  sign-off run (`make signoff` on a fresh checkout) has not been made: the
+  sign-off figures come from a build made stage by stage in one checkout,
+  whose floorplan, after the outline was set as fixed figures, was rebuilt and
+  compared as a DEF.
 
 ## Using the repository
 
@@ -78,7 +110,8 @@ and Python 3.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, then synthesis, floorplan and global placement, `signoff --early` and the floorplan check |
 | `make place` | synthesis, floorplan, scan flops, grid, global placement and scan chains into `build/latur_sc/` |
-| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the own checks |
+| `make signoff` | every stage from a clean checkout to GDS, then `signoff run` and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make eco` | the slew ECO on the routed design (`flow/eco.tcl`), before fill |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases/` |
 | `python3 model/budget.py` | prints the throughput budget of the reference plane set |
 
