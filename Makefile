@@ -25,7 +25,7 @@ ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE_ENV := FLOW_OUT=$(OUT) FLOW_THREADS=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route eco final gds picture check check-fault own-checks signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views handoff picture check check-fault own-checks signoff ci clean FORCE
 all: gds
 
 # Content stamps of each stage's sources
@@ -46,6 +46,7 @@ CTS_SOURCES := flow/setup.tcl flow/cts.tcl flow/clock_sram.tcl flow/vt_share.tcl
 ROUTE_SOURCES := flow/setup.tcl flow/route.tcl $(FUNC_SDC)
 ECO_SOURCES := flow/setup.tcl flow/eco.tcl flow/vt_share.tcl $(FUNC_SDC)
 FILL_SOURCES := flow/setup.tcl flow/fill.tcl
+VIEWS_SOURCES := flow/setup.tcl flow/views.tcl flow/timing_view.tcl constraints/latur_sc_views.sdc
 $(eval $(call content_stamp,synth,$(SYNTH_SOURCES)))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SOURCES)))
 $(eval $(call content_stamp,place,$(PLACE_SOURCES)))
@@ -53,6 +54,7 @@ $(eval $(call content_stamp,cts,$(CTS_SOURCES)))
 $(eval $(call content_stamp,route,$(ROUTE_SOURCES)))
 $(eval $(call content_stamp,eco,$(ECO_SOURCES)))
 $(eval $(call content_stamp,fill,$(FILL_SOURCES)))
+$(eval $(call content_stamp,views,$(VIEWS_SOURCES)))
 
 # Synthesis
 synth: $(OUT)/synth.v
@@ -127,6 +129,46 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
 		-rd tech_file=$(abspath $(OUT))/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(OUT)/logs/6_gds.log
 
+# Hand-off views: the abstract LEF, and a Liberty timing view for each corner, each written in a session of its own
+VIEWS := $(OUT)/views
+VIEW_FILES := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).lef: $(OUT)/final.odb $(STAMPS)/views.sha1
+	VIEW=lef $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(OUT)/logs/7_views_lef.log
+
+$(VIEWS)/$(DESIGN)_%.lib: $(OUT)/final.odb $(STAMPS)/views.sha1
+	VIEW=$$(echo $* | tr a-z A-Z) $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(OUT)/logs/7_views_$*.log
+
+# Hand-off set for the chip: GDS, LEF, Liberty, netlist, SPEF, SDC and database, with the sign-off run's timing
+# reports of both modes at both corners, its resolved SDC and its IR logs. It takes the reports of the last whole
+# sign-off run in $(SIGNOFF_RUN), and fails when any is missing.
+HANDOFF := $(OUT)/handoff
+SIGNOFF_RUN := $(BUILD)/signoff/$(DESIGN)
+
+handoff: $(VIEW_FILES) $(OUT)/final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/reports
+	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(OUT)/final.odb $(HANDOFF)/$(DESIGN).odb
+	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN).spef
+	cp $(VIEW_FILES) $(HANDOFF)/
+	cp constraints/latur_sc_func.sdc constraints/latur_sc_shift.sdc $(HANDOFF)/
+	for mode in func shift; do \
+		for corner in SS FF; do \
+			for report in setup hold; do \
+				cp $(SIGNOFF_RUN)/timing/$$mode/$$corner/$$report.rpt $(HANDOFF)/reports/$${mode}_$${corner}_$$report.rpt; \
+			done; \
+			cp $(SIGNOFF_RUN)/timing/$$mode/$$corner/effective.sdc $(HANDOFF)/reports/$${mode}_$${corner}_resolved.sdc; \
+		done; \
+	done
+	for net in VDD VSS; do cp $(SIGNOFF_RUN)/ir/$$net.log $(HANDOFF)/reports/ir_$$net.log; done
+	cp $(SIGNOFF_RUN)/report.json $(HANDOFF)/reports/signoff_report.json
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha1sum > MANIFEST
+	echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
+
 # Picture of the placed design
 picture: $(OUT)/placed.png
 
@@ -147,18 +189,19 @@ check-fault: $(OUT)/3_place.odb
 	grep "FAIL" $(OUT)/logs/check_damaged.log
 	echo "check-fault: the floorplan check failed the damaged database as it should"
 
-# Scan shift, four-state, gather latency and SLVT share, on the final database when it exists
+# Scan shift, four-state, gather latency, SLVT share and the hand-off views, on the final database when it exists
 own-checks: $(OUT)/3_place.odb
 	scripts/own_checks.sh
 
-# Sign-off: every stage to GDS, the signoff command on every mode and corner, then the own checks
-# Both parts run even when the first fails, and the target fails if either does. SIGNOFF_ARGS=--record renews the
-# run record.
+# Sign-off: every stage to GDS and the views, the signoff command on every mode and corner, the own checks, then the
+# hand-off set. Every part runs even when an earlier one fails, and the target fails if any does. SIGNOFF_ARGS=--record
+# renews the run record.
 SIGNOFF_ARGS ?=
-signoff: $(OUT)/final.gds
+signoff: $(OUT)/final.gds $(VIEW_FILES)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	scripts/own_checks.sh || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -140,9 +140,55 @@ them.
 Hand-off
 ========
 
-The block is to be delivered with its routed database, GDS, LEF, Liberty,
-final netlist, SPEF and SDC, and with timing and IR reports at the slow and
-the fast corner. The flow builds the routed database, GDS, final netlist and
-SPEF (``build/latur_sc/final.*``), and the SDC is committed; the abstract LEF
-and the Liberty views are not built yet. A short note from the routed database gives the gather network's wire
+The block is delivered with its routed database, GDS, LEF, Liberty, final
+netlist, SPEF and SDC, and with timing and IR reports at the slow and the
+fast corner. ``make views`` builds the abstract LEF and the two Liberty views
+from the final database; ``make handoff``, which ``make signoff`` runs last,
+gathers into ``build/latur_sc/handoff``:
+
+- ``latur_sc.gds``, ``latur_sc.odb``, ``latur_sc.v`` and ``latur_sc.spef``:
+  the final layout, database, netlist and extraction;
+- ``latur_sc.lef``, ``latur_sc_ss.lib`` and ``latur_sc_ff.lib``: the views,
+  which are also committed under ``views/``;
+- ``latur_sc_func.sdc`` and ``latur_sc_shift.sdc``: the block's constraints,
+  which count port budgets from the mean clock arrival through a procedure of
+  the sign-off tool, and beside them in ``reports/`` the same constraints as
+  the sign-off run resolved them, with fixed numbers and reference pins, for
+  tools without that procedure;
+- ``reports/``: the sign-off run's setup and hold reports of both modes at SS
+  and FF, its IR logs for VDD and VSS, and its ``report.json``;
+- ``MANIFEST``: the SHA-1 of each file.
+
+The timing views are written one corner a session. With both corners loaded,
+a fast view written from the same design read 423 ps of clock-to-output on
+``m_axis_tlast`` in place of 255 ps, about the slow corner's figure, which
+would hide hold misses at the chip. ``scripts/check_views.py`` fails such a
+view (a fast clock-to-output above 0.8 of the slow one on any output), and the
+sign-off fault ``views_both_corners`` shows it failing on one.
+
+What the views hold (from the views stage on the build of the frozen design;
+figures in ps, SS then FF):
+
+- every port's arcs against ``clk`` over the input slew and output load:
+  setup and hold at the 142 inputs other than ``clk``, clock-to-output at the
+  48 outputs, and the combinational arcs from ``rst_n`` to ``s_axis_tready``
+  and ``m_axis_tvalid`` (both are forced low while ``rst_n`` is low);
+- the block's clock insertion delay: 294 to 312 (SS) and 198 to 210 (FF) as
+  the late clock tree path, 194 to 200 and 120 to 123 as the early one. The
+  arcs count from the ``clk`` pin, so they include it;
+- hold requirements at the inputs of up to 208 (SS) and 134 (FF), the largest
+  on ``rst_n``; the chip must hold each input that long after the clock edge
+  at the block's ``clk`` pin, since the block's own tree delays its capture;
+- the scan ports, since ``scan_en`` is left free in the views' constraints;
+- the outline's area (38,476 um2) and VDD and VSS as supply pins.
+
+What they leave out: drivers, loads, port budgets and clock uncertainty, which
+belong to the chip (a driving cell on ``clk`` would add about 25 ps to every
+arc); power and leakage tables; and any SRAM corner but its typical one, which
+the block derates by 10%, so every figure through the SRAM is an estimate.
+The abstract blocks M1 to M7 from the origin to 229.932 x 163.643 um, the
+extent of the block's shapes; the 2.16 um strips along the north and east
+edges hold nothing of the block.
+
+A short note from the routed database gives the gather network's wire
 length and its track use by layer in the centre region.

@@ -129,3 +129,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 0 beyond stock markers, on 82 of 408 windows
      - 17,358
      - eco.rst, signoff_run.txt
+   * - Hand-off views
+     - design of ``09b12b1``
+     - LEF and Liberty views, view check, sign-off rebuilt and faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 38,476 (outline, in the views)
+     - views.rst

@@ -49,6 +49,12 @@ fi
 run_check four_state "FOUR STATE" scripts/four_state.sh
 run_check gather_latency "GATHER LATENCY" env GATHER_DATABASE="$database" $openroad_run scripts/gather_latency.tcl
 run_check vt_share "VT SHARE" env VT_DATABASE="$database" $openroad_run scripts/vt_share.tcl
+# The hand-off views just built go with the final database; on a placed database, the committed views are checked.
+if [ $# -ge 1 ]; then
+    run_check views "VIEWS" scripts/check_views.py views
+else
+    run_check views "VIEWS" scripts/check_views.py build/latur_sc/views
+fi
 
 echo "checks: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

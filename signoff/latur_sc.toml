@@ -55,6 +55,22 @@ command = "env VT_DATABASE=build/latur_sc/3_place.odb openroad -no_init -no_spla
 says = "over the specification's limit of 25%"
 needs = ["build/latur_sc/3_place.odb"]
 
+[[fault]]
+name = "views_both_corners"
+build = "env FLOW_OUT=build/latur_sc openroad -no_init -no_splash -exit tests/faults/views_both_corners.tcl"
+command = "scripts/check_views.py build/latur_sc/views"
+says = "is over 0.8 of SS"
+needs = ["build/latur_sc/final.odb", "build/latur_sc/final.spef"]
+
+# Committed hand-off views, equal to the ones that the flow's views stage builds
+[[rebuilt]]
+committed = "views/latur_sc.lef"
+built = "build/latur_sc/views/latur_sc.lef"
+
+[[rebuilt]]
+committed = "views/latur_sc_*.lib"
+built = "build/latur_sc/views/latur_sc_*.lib"
+
 # Power over the workload's traffic, fed at the chip's M8 crossings (signoff/latur_sc.sources.toml)
 [power]
 from_ns = "traffic_start_ns"
