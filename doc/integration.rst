@@ -190,5 +190,11 @@ The abstract blocks M1 to M7 from the origin to 229.932 x 163.643 um, the
 extent of the block's shapes; the 2.16 um strips along the north and east
 edges hold nothing of the block.
 
+The block's own margins are thin: +4.1 ps of setup at SS and +1.2 ps of hold
+at FF in its sign-off run. Timed flat inside a chip, with the chip's clock
+and wires around it, a block's internal hold can read several picoseconds
+worse than it does alone, so the chip's flat timing must be read for hold
+inside this block as well as at its ports; this has not been done.
+
 A short note from the routed database gives the gather network's wire
 length and its track use by layer in the centre region.

@@ -139,3 +139,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - n/a
      - 38,476 (outline, in the views)
      - views.rst
+   * - Clean rebuild, ``make signoff``
+     - ``5e33e55``
+     - every stage from an empty build, GDS, views, one whole sign-off run: SIGNOFF PASS
+     - +4.1 (sign-off, SS)
+     - 0
+     - +1.2 (sign-off, FF)
+     - 0 (stage's own route)
+     - 0 beyond stock markers, on 82 of 408 windows
+     - 17,358
+     - signoff_run.txt, own_checks.txt

@@ -13,4 +13,4 @@ latur_sc,power_mw,100.659
 latur_sc,setup_slack_ns,0.004102
 latur_sc,synth_cells,88762
 latur_sc,timed_endpoints,44716
-latur_sc,wire_length_um,406839
+latur_sc,wire_length_um,406837

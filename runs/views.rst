@@ -68,3 +68,13 @@ with ``views_both_corners``: the command exited with 1 and printed 'is over
 ``make handoff``, pointed at the whole sign-off run of ``09b12b1``, gathered
 24 files (451 MB) and their SHA-1 list; pointed at a folder without the run,
 it stopped at the first missing report.
+
+Whole run
+=========
+
+``make signoff`` on a fresh clone of ``5e33e55`` built the views from its own
+final database, and its whole sign-off run gave ``PASS rebuilt 3 of 3 items
+passed`` and ``PASS faults 5 of 5 items passed`` (``signoff_run.txt``). Its
+LEF equalled the committed one byte for byte; its Liberty views differed from
+the committed ones in the fifth decimal of 52 (SS) and 29 (FF) table lines, within the check's
+tolerance.

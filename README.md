@@ -13,20 +13,18 @@ macros.
 
 ![Routed layout](runs/routed.png)
 
-The design is **signed off**: one whole `signoff run signoff/latur_sc.toml
--j 12 --record` on the routed design gave `SIGNOFF PASS latur_sc: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, record`
-(`runs/signoff_run.txt`, figures in `runs/signoff.csv`). The run judged the
-build of commit `09b12b1`, made stage by stage in one checkout: synthesis to
-routing as in `runs/route.rst`, then the slew ECO stage and fill
-(`runs/eco.rst`). The own checks (`scripts/own_checks.sh`) ran on the same
-build: `checks: 4 passed, 0 failed` (scan shift through all eight chains of the final netlist, four-state, gather latency 4 cycles, SLVT 18.83%; `runs/own_checks.txt`). Not yet done: `make signoff` from an empty `build/` on
-a fresh checkout, which is in `signoff/pending`. The hand-off views (abstract
-LEF, Liberty at SS and FF) are built by `make views` and committed under
-`views/`; they were checked by `scripts/check_views.py` and the sign-off
-groups `rebuilt` and `faults` on the same build, not yet in a whole run
-(`runs/views.rst`). Every figure below comes from that run unless its
-source says otherwise.
+The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` on a
+fresh clone of commit `5e33e55`, with an empty `build/` and an empty `HOME`,
+rebuilt every stage from synthesis to GDS and the hand-off views in 94
+minutes, and its `signoff run signoff/latur_sc.toml -j 12 --record` gave
+`SIGNOFF PASS latur_sc: 30 passed; not applicable: frozen, antenna, levels,
+record` (`runs/signoff_run.txt`, figures in `runs/signoff.csv`). The own
+checks in the same run gave `checks: 5 passed, 0 failed` (scan shift through
+all eight chains of the final netlist, four-state, gather latency 4 cycles,
+SLVT 18.83%, hand-off views; `runs/own_checks.txt`), and `make handoff`
+gathered the hand-off set. Every figure below comes from that run unless its
+source says otherwise. The same design, built stage by stage in one
+checkout (commit `09b12b1`), had given the same figures but for 2 um of wire.
 
 ## Targets and results
 
@@ -48,8 +46,8 @@ source says otherwise.
 | Bench coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants |
 | Power | none set | 100.7 mW at TT over the workload traffic | sign-off power |
-| Planted faults | each caught | 4 of 4 (5 of 5 with the views fault, in the `--only rebuilt,faults` run of `runs/views.rst`) | sign-off faults |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built (`make views`, `make handoff`); LEF and Liberty at SS and FF committed in `views/`, equal to the built ones | sign-off rebuilt, `scripts/check_views.py` (`runs/views.rst`) |
+| Planted faults | each caught | 5 of 5 | sign-off faults |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built (`make views`, `make handoff`); LEF and Liberty at SS and FF committed in `views/`, equal to the rebuilt ones | sign-off rebuilt, `scripts/check_views.py` (`runs/views.rst`) |
 
 ## RTL and outline freeze
 
@@ -75,9 +73,8 @@ and SPEF in `build/latur_sc/final.*`, the hand-off views and set
 every sign-off check, in one whole run that passed. The gather network's wire
 note is in `runs/route.rst`.
 
-Open, each in `signoff/pending`: `make signoff` from an empty build on a
-fresh checkout (`clean_rebuild`), and the planned size, whose locked ceiling
-of 100,000 cells stands against the requirements' about 50,000
+Open, in `signoff/pending`: the planned size, whose locked ceiling of
+100,000 cells stands against the requirements' about 50,000
 (`planned_size`).
 
 ## Known weaknesses
@@ -96,14 +93,16 @@ of 100,000 cells stands against the requirements' about 50,000
   the other windows were not checked in this run.
 - Setup and hold margins are small (+4.1 ps and +1.2 ps). The route stage
   repairs nothing after global routing, and the ECO stage repairs only slew.
+  Flat timing inside a chip can take a few picoseconds of hold from a block,
+  which this margin does not cover; the chip has not been timed flat.
 - The ECO stage routes every net again in the route stage's guides, since a
   new session's detailed router routes every guided net over any wires it
   finds; it takes about 27 minutes at 12 threads.
-- A clean rebuild of every stage from an empty `build/` followed by the whole
-  sign-off run (`make signoff` on a fresh checkout) has not been made: the
-  sign-off figures come from a build made stage by stage in one checkout,
-  whose floorplan, after the outline was set as fixed figures, was rebuilt and
-  compared as a DEF.
+- Two builds of the same design, one made stage by stage and one from an
+  empty `build/`, gave DEFs that differ in the orientation of 3 cells and in
+  391 lines of wiring (2 um of wire in all); setup, hold and every other
+  sign-off figure were equal, and the Liberty views differ by at most
+  0.00001 ps.
 
 ## Using the repository
 
