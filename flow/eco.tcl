@@ -1,11 +1,12 @@
 # Latur-SC ECO on the routed design
 #
 # Extracts the routed wires and finds the pins whose transition comes within a margin of the slew limit at the slow
-# or the fast corner. Each such net is split by a buffer that takes over its farther loads; the buffers alone are
+# or the fast corner, and the endpoints whose hold slack is under the hold margin. Each such net is split by a buffer
+# that takes over its farther loads, and each such endpoint gets a buffer in front of it. The buffers alone are
 # legalised, the changed nets get new guides, every net is routed in detail again in its guides, and the design is
-# extracted and timed again. A pin still within the
-# margin stops the stage, as does a setup or hold miss that the ECO causes. A Vt swap of the driver was tried first
-# and gained about 1 ps: the slew is set by the net's wire, 114 um of it on M2 and M3.
+# extracted and timed again. A pin still within the slew margin stops the stage, as does a setup or hold miss that
+# the ECO causes. A Vt swap of the slew net's driver was tried first and gained about 1 ps: the slew is set by the
+# net's wire, 114 um of it on M2 and M3.
 
 source flow/setup.tcl
 source flow/vt_share.tcl
@@ -13,6 +14,14 @@ source flow/vt_share.tcl
 # Slew limit of the block in ps, and the margin that the ECO keeps under it
 set slew_limit 320.0
 set slew_margin 10.0
+
+# Hold slack in ps under which an endpoint is padded, read before the wires are routed again. Timed flat in a chip, a
+# block's internal hold can read a few picoseconds worse than alone, so the block keeps a margin. Routing every net
+# again moves hold by a few picoseconds, so the margin after it is smaller (4.8 ps in sign-off with 8 here). With 12,
+# 785 endpoints took buffers and setup missed by 0.6 ps. An endpoint is padded only where its setup slack exceeds the
+# floor, since the buffer adds about 15 ps at SS.
+set hold_margin 8.0
+set hold_setup_floor 40.0
 
 # Load the routed design, before fill, at both corners, with the port budgets of the built tree
 define_corners slow fast
@@ -31,9 +40,9 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_3_eco.spef
-read_spef -corner slow $out/5_3_eco.spef
-read_spef -corner fast $out/5_3_eco.spef
+write_spef $out/5_3_eco.new.spef
+read_spef -corner slow $out/5_3_eco.new.spef
+read_spef -corner fast $out/5_3_eco.new.spef
 report_stage 5_3_eco_before
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -114,15 +123,73 @@ proc split_nets {violators} {
     return $buffers
 }
 
+# Endpoints whose hold slack is under the margin, as a list of {pin slack}. Every line of the report after its header
+# must parse.
+proc hold_endpoints {margin} {
+    utl::teeStringBegin
+    report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -format end \
+        -digits 4
+    set text [utl::teeStringEnd]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[string trim $line] eq "" || [regexp {^min_delay/hold group} $line] || [regexp {^\s+Required\s+Actual$} $line]
+            || [regexp {^Endpoint\s+Delay\s+Delay\s+Slack$} $line] || [regexp {^-+$} $line]
+            || [regexp {^No paths found\.$} $line]} {
+            continue
+        }
+        if {[regexp {^(\S+) \(\S+\)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)$} $line -> pin required actual slack]} {
+            lappend found [list $pin $slack]
+        } else {
+            utl::error FLW 114 "Unparsed line in the hold report: $line"
+        }
+    }
+    return $found
+}
+
+# Put a buffer in front of each endpoint under the hold margin, at the endpoint's pin. Returns the new buffers' names.
+proc pad_hold_endpoints {endpoints setup_floor} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffers {}
+    set index 0
+    foreach item $endpoints {
+        lassign $item name slack
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_floor} {
+            utl::warn FLW 115 [format "Endpoint %s: hold slack %.1f ps, left unpadded, since its setup slack is %.1f ps." \
+                $name $slack $setup]
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        # The command appends a number to the names that it is given: read the buffer's name back from the endpoint
+        set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+            -filter "direction == output"]]]
+        utl::info FLW 116 [format "Endpoint %s: hold slack %.1f ps, setup slack %.1f ps, padded by %s." \
+            $name $slack $setup $buffer]
+        lappend buffers $buffer
+        incr index
+    }
+    return $buffers
+}
+
 set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
 set violators [slew_violators]
 utl::info FLW 102 "[llength $violators] pins within $slew_margin ps of the $slew_limit ps slew limit."
-if {![llength $violators]} {
+set buffers {}
+if {[llength $violators]} {
+    set buffers [split_nets $violators]
+}
+set endpoints [hold_endpoints $hold_margin]
+utl::info FLW 117 "[llength $endpoints] endpoints with hold slack under $hold_margin ps."
+set buffers [concat $buffers [pad_hold_endpoints $endpoints $hold_setup_floor]]
+if {![llength $buffers]} {
     utl::info FLW 110 "Nothing to repair: the routed design is saved unchanged."
-    set buffers {}
     file copy -force $out/5_2_route.odb $out/5_3_eco.new.odb
 } else {
-    set buffers [split_nets $violators]
 
     # Legalise the new buffers alone: every other cell is locked where it stands
     set block [ord::get_db_block]
@@ -184,9 +251,9 @@ if {![llength $violators]} {
 
     # Extract again and check the result
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/5_3_eco.spef
-    read_spef -corner slow $out/5_3_eco.spef
-    read_spef -corner fast $out/5_3_eco.spef
+    write_spef $out/5_3_eco.new.spef
+    read_spef -corner slow $out/5_3_eco.new.spef
+    read_spef -corner fast $out/5_3_eco.new.spef
 }
 set left [slew_violators]
 if {[llength $left]} {
@@ -208,6 +275,7 @@ if {$hold_after < 0 && $hold_after < $hold_before} {
 report_check_types -max_slew -max_capacitance -violators -digits 4 > $out/reports/5_3_eco_checks.rpt
 report_vt_share
 
-# Keep the saved design for fill, now that every check has passed
+# Keep the saved design and its extraction for fill, now that every check has passed
 file rename -force $out/5_3_eco.new.odb $out/5_3_eco.odb
+file rename -force $out/5_3_eco.new.spef $out/5_3_eco.spef
 utl::info FLW 92 "ECO design written to $out/5_3_eco.odb."

@@ -31,7 +31,7 @@ proc write_block_timing_view {design name file} {
     }
     set maps "  voltage_map(VDD, $volts);\n  voltage_map(VSS, 0.0);\n"
     if {[regsub -line {^(\s*nom_voltage\s*:.*\n)} $text "\\1$maps" text] != 1} {
-        utl::error FLW 101 "The timing view $file has no nominal voltage line for the voltage maps."
+        utl::error FLW 118 "The timing view $file has no nominal voltage line for the voltage maps."
     }
 
     set channel [open $file w]
