@@ -160,24 +160,24 @@ gathers into ``build/latur_sc/handoff``:
 - ``MANIFEST``: the SHA-1 of each file.
 
 The timing views are written one corner a session. With both corners loaded,
-a fast view written from the same design read 423 ps of clock-to-output on
+a fast view written from the frozen design before its hold padding read 423 ps of clock-to-output on
 ``m_axis_tlast`` in place of 255 ps, about the slow corner's figure, which
 would hide hold misses at the chip. ``scripts/check_views.py`` fails such a
 view (a fast clock-to-output above 0.8 of the slow one on any output), and the
 sign-off fault ``views_both_corners`` shows it failing on one.
 
-What the views hold (from the views stage on the build of the frozen design;
-figures in ps, SS then FF):
+What the views hold (from the views stage of the clean build of commit
+``c1600ce``; figures in ps, SS then FF):
 
 - every port's arcs against ``clk`` over the input slew and output load:
   setup and hold at the 142 inputs other than ``clk``, clock-to-output at the
   48 outputs, and the combinational arcs from ``rst_n`` to ``s_axis_tready``
   and ``m_axis_tvalid`` (both are forced low while ``rst_n`` is low);
-- the block's clock insertion delay: 294 to 312 (SS) and 198 to 210 (FF) as
-  the late clock tree path, 194 to 200 and 120 to 123 as the early one. The
+- the block's clock insertion delay: 294 to 312 (SS) and 199 to 212 (FF) as
+  the late clock tree path, 195 to 199 and 120 to 122 as the early one. The
   arcs count from the ``clk`` pin, so they include it;
-- hold requirements at the inputs of up to 208 (SS) and 134 (FF), the largest
-  on ``rst_n``; the chip must hold each input that long after the clock edge
+- hold requirements at the inputs of up to 169 (SS, on ``rst_n``) and 125
+  (FF, on ``s_axis_tdata[12]``); the chip must hold each input that long after the clock edge
   at the block's ``clk`` pin, since the block's own tree delays its capture;
 - the scan ports, since ``scan_en`` is left free in the views' constraints;
 - the outline's area (38,476 um2) and VDD and VSS as supply pins.
@@ -190,11 +190,12 @@ The abstract blocks M1 to M7 from the origin to 229.932 x 163.643 um, the
 extent of the block's shapes; the 2.16 um strips along the north and east
 edges hold nothing of the block.
 
-The block's own margins are thin: +4.1 ps of setup at SS and +1.2 ps of hold
-at FF in its sign-off run. Timed flat inside a chip, with the chip's clock
-and wires around it, a block's internal hold can read several picoseconds
-worse than it does alone, so the chip's flat timing must be read for hold
-inside this block as well as at its ports; this has not been done.
+The block's own margins are thin: +4.3 ps of setup at SS and +4.8 ps of hold
+at FF in its sign-off run. The ECO stage pads every endpoint under 8 ps of
+hold to keep that hold margin. Timed flat inside a chip, with the chip's
+clock and wires around it, a block's internal hold can read several
+picoseconds worse than it does alone, so the chip's flat timing must be read
+for hold inside this block as well as at its ports; this has not been done.
 
 A short note from the routed database gives the gather network's wire
 length and its track use by layer in the centre region.

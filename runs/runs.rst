@@ -149,3 +149,33 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 0 beyond stock markers, on 82 of 408 windows
      - 17,358
      - signoff_run.txt, own_checks.txt
+   * - Hold margin ECO, 8 ps
+     - trial: the ECO code of ``c1600ce`` before its SPEF naming
+     - ECO, GDS, views, sign-off slack, electrical, clocks, corners
+     - +4.3 (sign-off, SS)
+     - 0
+     - +4.8 (sign-off, FF)
+     - 0 (stage's own route)
+     - not run
+     - 17,528 (flow; 17,523 without the ECO)
+     - hold_eco.rst
+   * - Hold margin ECO, 12 ps
+     - trial, not committed
+     - ECO: stopped on a setup miss
+     - -0.6 (flow, SS)
+     - -1
+     - +9.4 (flow, FF)
+     - 0 (stage's own route)
+     - not run
+     - 17,580 (flow)
+     - hold_eco.rst
+   * - Clean rebuild with hold padding, ``make signoff``
+     - ``c1600ce``
+     - every stage from an empty build, GDS, views, one whole sign-off run: SIGNOFF PASS
+     - +4.3 (sign-off, SS)
+     - 0
+     - +4.8 (sign-off, FF)
+     - 0 (stage's own route)
+     - 0 beyond stock markers, on 82 of 408 windows
+     - 17,363
+     - hold_eco.rst, signoff_run.txt, own_checks.txt

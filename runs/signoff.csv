@@ -2,15 +2,15 @@ name,figure,value
 latur_sc,bench_pixels_per_lane_cycle,0.968
 latur_sc,bench_traffic_end_ns,75369
 latur_sc,bench_traffic_start_ns,9.335
-latur_sc,cell_area_um2,11739.7
+latur_sc,cell_area_um2,11745
 latur_sc,core_area_um2,36776.1
 latur_sc,die_area_um2,38476.2
 latur_sc,excepted_endpoints,0
 latur_sc,exceptions,2
-latur_sc,hold_slack_ns,0.001177
+latur_sc,hold_slack_ns,0.004821
 latur_sc,period_ns,0.889
-latur_sc,power_mw,100.659
-latur_sc,setup_slack_ns,0.004102
+latur_sc,power_mw,100.665
+latur_sc,setup_slack_ns,0.00433
 latur_sc,synth_cells,88762
 latur_sc,timed_endpoints,44716
-latur_sc,wire_length_um,406837
+latur_sc,wire_length_um,406847

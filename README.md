@@ -14,35 +14,36 @@ macros.
 ![Routed layout](runs/routed.png)
 
 The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone of commit `5e33e55`, with an empty `build/` and an empty `HOME`,
+fresh clone of commit `c1600ce`, with an empty `build/` and an empty `HOME`,
 rebuilt every stage from synthesis to GDS and the hand-off views in 94
 minutes, and its `signoff run signoff/latur_sc.toml -j 12 --record` gave
 `SIGNOFF PASS latur_sc: 30 passed; not applicable: frozen, antenna, levels,
 record` (`runs/signoff_run.txt`, figures in `runs/signoff.csv`). The own
 checks in the same run gave `checks: 5 passed, 0 failed` (scan shift through
 all eight chains of the final netlist, four-state, gather latency 4 cycles,
-SLVT 18.83%, hand-off views; `runs/own_checks.txt`), and `make handoff`
+SLVT 18.82%, hand-off views; `runs/own_checks.txt`), and `make handoff`
 gathered the hand-off set. Every figure below comes from that run unless its
-source says otherwise. The same design, built stage by stage in one
-checkout (commit `09b12b1`), had given the same figures but for 2 um of wire.
+source says otherwise, and the picture above is its routed design. The
+frozen design without the hold padding (commit `5e33e55`) had also passed in
+the same way, with hold +1.2 ps (`runs/hold_eco.rst`).
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
-| Clock, func mode | 889 ps, setup and hold at SS and FF | setup +4.1 ps at SS, hold +1.2 ps at FF | sign-off slack |
-| Clock, shift mode | 10 ns | setup +3.82 ns, hold +1.2 ps | sign-off slack |
+| Clock, func mode | 889 ps, setup and hold at SS and FF | setup +4.3 ps at SS, hold +4.8 ps at FF, after the hold padding of the ECO stage (`runs/hold_eco.rst`) | sign-off slack |
+| Clock, shift mode | 10 ns | setup +3.82 ns, hold +4.8 ps | sign-off slack |
 | Input delay, range-line stream | 330 ps | met, in the SDC from the mean clock arrival | sign-off sdc, slack |
 | Output delay, pixel stream | 355 ps | met, in the SDC from the mean clock arrival | sign-off sdc, slack |
-| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 0.3069 ns at SS and 0.3026 ns at FF against 0.32 ns, after the ECO stage (`runs/eco.rst`) | sign-off electrical |
-| Clock tree | none set; SRAM clocks about 40 ps early | insertion 328 ps at SS, skew 41.4 ps, clock slew 29.7 ps at TT | sign-off figures `clock_latency_ns`, `clock_skew_ns`, `clock_slew_ps` |
+| Slew, capacitance, fanout | Liberty and SDC limits | worst slew 0.2999 ns at SS and 0.2936 ns at FF against 0.32 ns, after the ECO stage (`runs/eco.rst`) | sign-off electrical |
+| Clock tree | none set; SRAM clocks about 40 ps early | insertion 328 ps at SS, skew 41.8 ps, clock slew 29.1 ps at TT | sign-off figures `clock_latency_ns`, `clock_skew_ns`, `clock_slew_ps` |
 | Gather latency | at most 4 cycles | 4 cycles (netlist count; RTL assertion in every bench run) | `scripts/gather_latency.tcl` |
-| SLVT share | at most 25% of cells | 18.83% of the routed cells | `scripts/vt_share.tcl` on the final database |
+| SLVT share | at most 25% of cells | 18.82% of the routed cells | `scripts/vt_share.tcl` on the final database |
 | Static IR drop | 3% per rail | 1.40% (9.8 mV), fed at the modelled M8 crossings | sign-off ir |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the 27,622 markers in 13 rules that stock blocks break too, on 82 of 408 windows; LVS trace clean; 0 router violations | sign-off drc, lvs, routing |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the 27,665 markers in 13 rules that stock blocks break too, on 82 of 408 windows; LVS trace clean; 0 router violations | sign-off drc, lvs, routing |
 | Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1) | sign-off bench |
-| Utilization at freeze | 46% | 45.96% at the floorplan from the synthesized netlist; 47.65% placed and routed (outline 232.092 x 165.78 um, frozen) | `make check`, sign-off placement |
-| Planned size | about 50,000 cells | 88,762 synthesized, 91,057 placed and routed (planned size corrected, see `runs/trial_synthesis.rst`) | sign-off size, placement |
+| Utilization at freeze | 46% | 45.96% at the floorplan from the synthesized netlist; 47.66% placed and routed (outline 232.092 x 165.78 um, frozen) | `make check`, sign-off placement |
+| Planned size | about 50,000 cells | 88,762 synthesized, 91,130 placed and routed (planned size corrected, see `runs/trial_synthesis.rst`) | sign-off size, placement |
 | Bench coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants |
 | Power | none set | 100.7 mW at TT over the workload traffic | sign-off power |
@@ -58,16 +59,18 @@ from the synthesized netlist's 11,284 um² of cells and 5,618 um² of macros at
 46% utilization (45.96%), and now set as fixed figures in
 `flow/floorplan.tcl`; a floorplan run with the fixed figures wrote a DEF
 identical to the one it replaced. Placed and routed, the cells measure
-11,740 um² and utilization is 47.65% (sign-off placement, run of commit
-`09b12b1`). After freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+11,745 um² and utilization is 47.66% (sign-off placement, run of commit
+`c1600ce`). After freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit. Since freeze, the ECO stage
+has gained hold padding (commit `c1600ce`, for the reason in
+`runs/hold_eco.rst`); the RTL and the outline did not change.
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the bit-exact reference
 model, the full-size RTL (frozen), the self-checking bench (12 runs) with
 coverage and mutants, the lane count, the flow to GDS on the frozen outline
-with the slew ECO as a stage of its own, the routed database, final netlist
+with the slew and hold ECO as a stage of its own, the routed database, final netlist
 and SPEF in `build/latur_sc/final.*`, the hand-off views and set
 (`make views`, `make handoff`; integration notes, section "Hand-off"), and
 every sign-off check, in one whole run that passed. The gather network's wire
@@ -88,13 +91,16 @@ Open, in `signoff/pending`: the planned size, whose locked ceiling of
 - The workload shows no forced write cycles at one lane; forced writes are
   exercised by `case=edges` (302 cycles) and the back-end unit test.
 - The SRAM clock pins land between 4 and 61 ps before the flops' mean
-  arrival, not a steady 40 ps; hold at FF passes with +1.2 ps.
+  arrival, not a steady 40 ps; hold at FF passes with +4.8 ps.
 - The DRC deck ran on 82 of the die's 408 windows, the sign-off tool's draw;
   the other windows were not checked in this run.
-- Setup and hold margins are small (+4.1 ps and +1.2 ps). The route stage
-  repairs nothing after global routing, and the ECO stage repairs only slew.
-  Flat timing inside a chip can take a few picoseconds of hold from a block,
-  which this margin does not cover; the chip has not been timed flat.
+- Setup and hold margins are small (+4.3 ps and +4.8 ps). The route stage
+  repairs nothing after global routing. The ECO stage pads the endpoints
+  under 8 ps of hold before it routes every net again, and the reroute takes
+  up to about 3 ps back; with 12 ps, setup missed by 0.6 ps
+  (`runs/hold_eco.rst`). Flat timing inside a chip can take a few picoseconds
+  of hold from a block, so a chip that takes more than 4.8 ps needs its own
+  repair; the chip has not been timed flat.
 - The ECO stage routes every net again in the route stage's guides, since a
   new session's detailed router routes every guided net over any wires it
   finds; it takes about 27 minutes at 12 threads.
@@ -116,7 +122,7 @@ and Python 3.
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, then synthesis, floorplan and global placement, `signoff --early` and the floorplan check |
 | `make place` | synthesis, floorplan, scan flops, grid, global placement and scan chains into `build/latur_sc/` |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run`, the own checks and the hand-off set (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make eco` | the slew ECO on the routed design (`flow/eco.tcl`), before fill |
+| `make eco` | the slew and hold ECO on the routed design (`flow/eco.tcl`), before fill |
 | `make views` | the abstract LEF and the SS and FF Liberty views of the final database, one corner a session, into `build/latur_sc/views/` |
 | `make handoff` | GDS, database, netlist, SPEF, views and SDC, with the last sign-off run's timing and IR reports, into `build/latur_sc/handoff/` with a SHA-1 list |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases/` |
