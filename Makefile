@@ -25,7 +25,7 @@ ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 STAGE_ENV := FLOW_OUT=$(OUT) FLOW_THREADS=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route eco final gds views handoff picture check check-fault own-checks signoff ci clean FORCE
+.PHONY: all synth floorplan place cts route eco hold final gds views handoff picture check check-fault own-checks signoff ci clean FORCE
 all: gds
 
 # Content stamps of each stage's sources
@@ -44,7 +44,8 @@ FLOORPLAN_SOURCES := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl flow/power.
 PLACE_SOURCES := flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/enable_tree.tcl flow/vt_share.tcl $(FUNC_SDC)
 CTS_SOURCES := flow/setup.tcl flow/cts.tcl flow/clock_sram.tcl flow/vt_share.tcl $(FUNC_SDC)
 ROUTE_SOURCES := flow/setup.tcl flow/route.tcl $(FUNC_SDC)
-ECO_SOURCES := flow/setup.tcl flow/eco.tcl flow/vt_share.tcl $(FUNC_SDC)
+ECO_SOURCES := flow/setup.tcl flow/eco.tcl flow/eco_common.tcl flow/vt_share.tcl $(FUNC_SDC)
+HOLD_SOURCES := flow/setup.tcl flow/hold.tcl flow/eco_common.tcl flow/vt_share.tcl $(FUNC_SDC)
 FILL_SOURCES := flow/setup.tcl flow/fill.tcl
 VIEWS_SOURCES := flow/setup.tcl flow/views.tcl flow/timing_view.tcl constraints/latur_sc_views.sdc
 $(eval $(call content_stamp,synth,$(SYNTH_SOURCES)))
@@ -53,6 +54,7 @@ $(eval $(call content_stamp,place,$(PLACE_SOURCES)))
 $(eval $(call content_stamp,cts,$(CTS_SOURCES)))
 $(eval $(call content_stamp,route,$(ROUTE_SOURCES)))
 $(eval $(call content_stamp,eco,$(ECO_SOURCES)))
+$(eval $(call content_stamp,hold,$(HOLD_SOURCES)))
 $(eval $(call content_stamp,fill,$(FILL_SOURCES)))
 $(eval $(call content_stamp,views,$(VIEWS_SOURCES)))
 
@@ -95,8 +97,14 @@ eco: $(OUT)/5_3_eco.odb
 $(OUT)/5_3_eco.odb: $(OUT)/5_2_route.odb $(STAMPS)/eco.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/logs/5_3_eco.log
 
+# Hold repair of the endpoints that the ECO's reroute left under the margin, by Vt swaps that keep every wire
+hold: $(OUT)/5_4_hold.odb
+
+$(OUT)/5_4_hold.odb: $(OUT)/5_3_eco.odb $(STAMPS)/hold.sha1
+	$(STAGE_ENV) $(OPENROAD) flow/hold.tcl 2>&1 | tee $(OUT)/logs/5_4_hold.log
+
 # Fill, then the routed database, DEF and netlist
-$(OUT)/5_route.odb: $(OUT)/5_3_eco.odb $(STAMPS)/fill.sha1
+$(OUT)/5_route.odb: $(OUT)/5_4_hold.odb $(STAMPS)/fill.sha1
 	$(STAGE_ENV) $(OPENROAD) flow/fill.tcl 2>&1 | tee $(OUT)/logs/5_fill.log
 
 # Final database for sign-off
@@ -106,7 +114,7 @@ $(OUT)/final.odb: $(OUT)/5_route.odb
 	cp $(OUT)/5_route.odb $@
 	cp $(OUT)/5_route.def $(OUT)/final.def
 	cp $(OUT)/5_route.v $(OUT)/final.v
-	cp $(OUT)/5_3_eco.spef $(OUT)/final.spef
+	cp $(OUT)/5_4_hold.spef $(OUT)/final.spef
 
 # GDS streamed from the DEF with the platform's cell layouts
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -142,10 +150,12 @@ $(VIEWS)/$(DESIGN)_%.lib: $(OUT)/final.odb $(STAMPS)/views.sha1
 	VIEW=$$(echo $* | tr a-z A-Z) $(STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(OUT)/logs/7_views_$*.log
 
 # Hand-off set for the chip: GDS, LEF, Liberty, netlist, SPEF, SDC and database, with the sign-off run's timing
-# reports of both modes at both corners, its resolved SDC and its IR logs. It takes the reports of the last whole
-# sign-off run in $(SIGNOFF_RUN), and fails when any is missing.
+# reports of both modes at both corners, its resolved SDC, the power and IR logs at SS and FF, and the gather note. It
+# takes the reports of the last whole sign-off run in $(SIGNOFF_RUN) and of its fast-corner power run in
+# $(SIGNOFF_FF_RUN), and fails when any is missing.
 HANDOFF := $(OUT)/handoff
 SIGNOFF_RUN := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_FF_RUN := $(BUILD)/signoff/$(DESIGN)_FF
 
 handoff: $(VIEW_FILES) $(OUT)/final.gds
 	rm -rf $(HANDOFF)
@@ -164,8 +174,16 @@ handoff: $(VIEW_FILES) $(OUT)/final.gds
 			cp $(SIGNOFF_RUN)/timing/$$mode/$$corner/effective.sdc $(HANDOFF)/reports/$${mode}_$${corner}_resolved.sdc; \
 		done; \
 	done
-	for net in VDD VSS; do cp $(SIGNOFF_RUN)/ir/$$net.log $(HANDOFF)/reports/ir_$$net.log; done
+	cp $(SIGNOFF_RUN)/power/power.log $(HANDOFF)/reports/power_SS.log
+	cp $(SIGNOFF_FF_RUN)/power/power.log $(HANDOFF)/reports/power_FF.log
+	for net in VDD VSS; do \
+		cp $(SIGNOFF_RUN)/ir/$$net.log $(HANDOFF)/reports/ir_SS_$$net.log; \
+		cp $(SIGNOFF_FF_RUN)/ir/$$net.log $(HANDOFF)/reports/ir_FF_$$net.log; \
+	done
 	cp $(SIGNOFF_RUN)/report.json $(HANDOFF)/reports/signoff_report.json
+	cp $(SIGNOFF_FF_RUN)/report.json $(HANDOFF)/reports/signoff_FF_power_report.json
+	scripts/gather_note.py $(OUT)/final.def $(HANDOFF)/gather_note.txt --lef-dir $(PLATFORM_DIR)/lef 2>&1 \
+		| tee $(OUT)/logs/gather_note.log
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha1sum > MANIFEST
 	echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
 
@@ -193,13 +211,14 @@ check-fault: $(OUT)/3_place.odb
 own-checks: $(OUT)/3_place.odb
 	scripts/own_checks.sh
 
-# Sign-off: every stage to GDS and the views, the signoff command on every mode and corner, the own checks, then the
-# hand-off set. Every part runs even when an earlier one fails, and the target fails if any does. SIGNOFF_ARGS=--record
-# renews the run record.
+# Sign-off: every stage to GDS and the views, the signoff command on every mode and corner, its power and IR checks
+# again at FF, the own checks, then the hand-off set. Every part runs even when an earlier one fails, and the target
+# fails if any does. SIGNOFF_ARGS=--record renews the run record, and SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 signoff: $(OUT)/final.gds $(VIEW_FILES)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --only power,ir -D power_corner=FF -j $(NUM_CORES) --out $(SIGNOFF_FF_RUN) || status=1; \
 	scripts/own_checks.sh || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

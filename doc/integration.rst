@@ -141,23 +141,60 @@ Hand-off
 ========
 
 The block is delivered with its routed database, GDS, LEF, Liberty, final
-netlist, SPEF and SDC, and with timing and IR reports at the slow and the
-fast corner. ``make views`` builds the abstract LEF and the two Liberty views
-from the final database; ``make handoff``, which ``make signoff`` runs last,
-gathers into ``build/latur_sc/handoff``:
+netlist, SPEF and SDC, and with timing, power and IR reports at the slow and
+the fast corner. ``make views`` builds the abstract LEF and the two Liberty
+views from the final database. ``make handoff``, which ``make signoff`` runs
+last, gathers the set into ``build/latur_sc/handoff``:
 
-- ``latur_sc.gds``, ``latur_sc.odb``, ``latur_sc.v`` and ``latur_sc.spef``:
-  the final layout, database, netlist and extraction;
-- ``latur_sc.lef``, ``latur_sc_ss.lib`` and ``latur_sc_ff.lib``: the views,
-  which are also committed under ``views/``;
-- ``latur_sc_func.sdc`` and ``latur_sc_shift.sdc``: the block's constraints,
-  which count port budgets from the mean clock arrival through a procedure of
-  the sign-off tool, and beside them in ``reports/`` the same constraints as
-  the sign-off run resolved them, with fixed numbers and reference pins, for
-  tools without that procedure;
-- ``reports/``: the sign-off run's setup and hold reports of both modes at SS
-  and FF, its IR logs for VDD and VSS, and its ``report.json``;
-- ``MANIFEST``: the SHA-1 of each file.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Use
+   * - ``latur_sc.gds``
+     - Final layout, to merge into the chip's GDS. The SRAM cells are empty,
+       so the chip streams the macros' own layouts over them.
+   * - ``latur_sc.odb``
+     - Final routed database, for OpenROAD sessions of the chip, for ECOs and
+       for the gather note.
+   * - ``latur_sc.v``
+     - Final netlist with scan, for flat timing, equivalence and gate-level
+       simulation.
+   * - ``latur_sc.spef``
+     - Extraction of the final database, for flat timing of the chip.
+   * - ``latur_sc.lef``
+     - Abstract view, for placing and routing the chip around the block.
+   * - ``latur_sc_ss.lib``, ``latur_sc_ff.lib``
+     - Timing views at SS and FF, each written in a session of its own, for
+       the chip's timing with the block as one cell.
+   * - ``latur_sc_func.sdc``, ``latur_sc_shift.sdc``
+     - The block's constraints of the two modes. They count port budgets
+       from the mean clock arrival through a procedure of the sign-off tool.
+   * - ``reports/func_SS_resolved.sdc`` and the other ``*_resolved.sdc``
+     - The same constraints as the sign-off run resolved them, for each mode
+       and corner, with fixed numbers and reference pins, for tools without
+       that procedure.
+   * - ``reports/func_SS_setup.rpt`` and the other ``*_setup.rpt`` and
+       ``*_hold.rpt``
+     - Sign-off setup and hold reports of both modes at SS and FF.
+   * - ``reports/power_SS.log``, ``reports/power_FF.log``
+     - Power over the workload at SS and FF.
+   * - ``reports/ir_SS_VDD.log``, ``reports/ir_SS_VSS.log``,
+       ``reports/ir_FF_VDD.log``, ``reports/ir_FF_VSS.log``
+     - Static IR drop of each rail at SS and FF, fed at the feed points above.
+   * - ``reports/signoff_report.json``
+     - Verdict, figures and items of the whole sign-off run.
+   * - ``reports/signoff_FF_power_report.json``
+     - Figures of the sign-off tool's power and IR checks at FF, run on the
+       same database and feed points.
+   * - ``gather_note.txt``
+     - The gather network note, described below.
+   * - ``MANIFEST``
+     - The SHA-1 of every other file.
+
+The views are also committed under ``views/``, and the sign-off run checks
+that they equal the ones just built.
 
 The timing views are written one corner a session. With both corners loaded,
 a fast view written from the frozen design before its hold padding read 423 ps of clock-to-output on
@@ -197,5 +234,101 @@ clock and wires around it, a block's internal hold can read several
 picoseconds worse than it does alone, so the chip's flat timing must be read
 for hold inside this block as well as at its ports; this has not been done.
 
-A short note from the routed database gives the gather network's wire
-length and its track use by layer in the centre region.
+Gather network note
+-------------------
+
+The hand-off set also carries ``gather_note.txt``, a note on the gather
+network's wire and its track use by layer in the centre region.
+``scripts/gather_note.py`` writes it from the final DEF and the platform
+LEFs, and names the DEF with its SHA-1, so you can tell which database it
+describes. The script writes no note and fails when the DEF is missing, has
+no macro, no gather net or gather nets without wire, or holds a statement
+that it cannot parse.
+
+The centre region is the part of the block where the gather network
+converges. The eight banks' 512 read bits leave each macro on its pin edge
+into the pin channel of its pair, where the bank output registers sit, and
+meet the steer stage and the corner registers in the centre band between the
+south and the north pairs (Latur-SC specification, section Floorplan). The
+region is therefore the centre band across the macro block, 106.84 x
+20.64 um from (62.64, 72.24) um, with the four pin channels of 14 x 42 um.
+The script draws these boxes from the macro placement in the DEF, and it
+takes in a pin channel only if gather wire runs in it. The region holds 3,056
+of the gather network's 4,142 cells.
+
+The gather network is every net with a functional pin on a cell under
+``u_gather`` (scan and clock pins left out), 4,704 nets, with the 86 nets
+that the flow's repeaters split from them. Wire length is the centre-line
+length of the routed segments on a layer. Track use on a layer is the wire
+inside the region over the region's free track on that layer, which is the
+length of the layer's routing tracks inside the region less what the macros'
+obstructions and the VDD and VSS wires and vias take. The standard cells' own
+M1 shapes are not taken off.
+
+From the signed-off build of commit ``c1600ce``, by
+``scripts/gather_note.py`` on its ``final.def`` (SHA-1
+``dc8641ad21f500ddd1d76b17770bea758944e3eb``) in 13 s:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 14 20 20
+
+   * - Layer
+     - Gather wire (um)
+     - Inside the region (um)
+     - Share inside
+     - Gather track use
+     - All nets' track use
+   * - M1
+     - 0
+     - 0
+     - no wire
+     - 0.0%
+     - 0.0%
+   * - M2
+     - 5,469
+     - 3,446
+     - 63.0%
+     - 3.4%
+     - 20.6%
+   * - M3
+     - 12,937
+     - 8,748
+     - 67.6%
+     - 7.0%
+     - 30.9%
+   * - M4
+     - 3,634
+     - 2,996
+     - 82.5%
+     - 3.2%
+     - 19.1%
+   * - M5
+     - 1,300
+     - 601
+     - 46.2%
+     - 0.7%
+     - 5.5%
+   * - M6
+     - 1,846
+     - 391
+     - 21.2%
+     - 0.6%
+     - 5.5%
+   * - M7
+     - 0
+     - 0
+     - no wire
+     - 0.0%
+     - 0.2%
+   * - M1 to M7
+     - 25,186
+     - 16,182
+     - 64.2%
+     - 2.5%
+     - 13.5%
+
+The gather network takes at most 7% of any layer's free track in the region,
+so most of the room there is left. M3 is the busiest layer, at 31% over the
+region and 32 to 37% in the pin channels, and M4 reaches 33% in the centre
+band. The note gives these figures for each part of the region.

@@ -10,18 +10,7 @@
 
 source flow/setup.tcl
 source flow/vt_share.tcl
-
-# Slew limit of the block in ps, and the margin that the ECO keeps under it
-set slew_limit 320.0
-set slew_margin 10.0
-
-# Hold slack in ps under which an endpoint is padded, read before the wires are routed again. Timed flat in a chip, a
-# block's internal hold can read a few picoseconds worse than alone, so the block keeps a margin. Routing every net
-# again moves hold by a few picoseconds, so the margin after it is smaller (4.8 ps in sign-off with 8 here). With 12,
-# 785 endpoints took buffers and setup missed by 0.6 ps. An endpoint is padded only where its setup slack exceeds the
-# floor, since the buffer adds about 15 ps at SS.
-set hold_margin 8.0
-set hold_setup_floor 40.0
+source flow/eco_common.tcl
 
 # Load the routed design, before fill, at both corners, with the port budgets of the built tree
 define_corners slow fast
@@ -46,26 +35,6 @@ read_spef -corner fast $out/5_3_eco.new.spef
 report_stage 5_3_eco_before
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-
-# Pins within the margin of the limit, as a list of {pin slew}. Every line of the report after its header must parse.
-proc slew_violators {} {
-    utl::teeStringBegin
-    report_check_types -max_slew -violators -digits 4
-    set text [utl::teeStringEnd]
-    set found {}
-    set header 1
-    foreach line [split $text "\n"] {
-        if {[string trim $line] eq "" || [regexp {^max slew} $line] || [regexp {^Pin\s+Limit} $line] || [regexp {^-+$} $line]} {
-            continue
-        }
-        if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
-            lappend found [list $pin $slew]
-        } else {
-            utl::error FLW 101 "Unparsed line in the slew report: $line"
-        }
-    }
-    return $found
-}
 
 # Split each net that has a pin within the margin: a buffer at the centroid of the farther half of its loads, by
 # distance from the driver, takes those loads over. Returns the new buffers' names.
@@ -121,29 +90,6 @@ proc split_nets {violators} {
         incr index
     }
     return $buffers
-}
-
-# Endpoints whose hold slack is under the margin, as a list of {pin slack}. Every line of the report after its header
-# must parse.
-proc hold_endpoints {margin} {
-    utl::teeStringBegin
-    report_checks -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin -format end \
-        -digits 4
-    set text [utl::teeStringEnd]
-    set found {}
-    foreach line [split $text "\n"] {
-        if {[string trim $line] eq "" || [regexp {^min_delay/hold group} $line] || [regexp {^\s+Required\s+Actual$} $line]
-            || [regexp {^Endpoint\s+Delay\s+Delay\s+Slack$} $line] || [regexp {^-+$} $line]
-            || [regexp {^No paths found\.$} $line]} {
-            continue
-        }
-        if {[regexp {^(\S+) \(\S+\)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)$} $line -> pin required actual slack]} {
-            lappend found [list $pin $slack]
-        } else {
-            utl::error FLW 114 "Unparsed line in the hold report: $line"
-        }
-    }
-    return $found
 }
 
 # Put a buffer in front of each endpoint under the hold margin, at the endpoint's pin. Returns the new buffers' names.

@@ -2,8 +2,8 @@
 
 source flow/setup.tcl
 
-# Load the routed design after the ECO
-read_db $out/5_3_eco.odb
+# Load the routed design after the hold stage
+read_db $out/5_4_hold.odb
 
 # Fill the rows with fillers and decaps of every flavour, since each filler must match its neighbours' implant
 set fillers {}

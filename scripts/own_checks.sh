@@ -47,6 +47,7 @@ else
     run_check scan_shift "SCAN SHIFT" scripts/scan_shift.sh
 fi
 run_check four_state "FOUR STATE" scripts/four_state.sh
+run_check two_lane_bench "two lane bench:" scripts/two_lane_bench.sh
 run_check gather_latency "GATHER LATENCY" env GATHER_DATABASE="$database" $openroad_run scripts/gather_latency.tcl
 run_check vt_share "VT SHARE" env VT_DATABASE="$database" $openroad_run scripts/vt_share.tcl
 # The hand-off views just built go with the final database; on a placed database, the committed views are checked.

@@ -49,3 +49,8 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_pixels_per_lane_cycle"
 min = 0.75
+
+# outline frozen at RTL freeze, 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 38477

@@ -56,6 +56,12 @@ says = "over the specification's limit of 25%"
 needs = ["build/latur_sc/3_place.odb"]
 
 [[fault]]
+name = "two_lane_conflict"
+patch = "tests/faults/two_lane_conflict.patch"
+command = "scripts/two_lane_bench.sh"
+says = "two lane bench: FAIL"
+
+[[fault]]
 name = "views_both_corners"
 build = "env FLOW_OUT=build/latur_sc openroad -no_init -no_splash -exit tests/faults/views_both_corners.tcl"
 command = "scripts/check_views.py build/latur_sc/views"
@@ -71,7 +77,12 @@ built = "build/latur_sc/views/latur_sc.lef"
 committed = "views/latur_sc_*.lib"
 built = "build/latur_sc/views/latur_sc_*.lib"
 
-# Power over the workload's traffic, fed at the chip's M8 crossings (signoff/latur_sc.sources.toml)
+# Power over the workload's traffic, fed at the chip's M8 crossings (signoff/latur_sc.sources.toml), at the slow corner
+# of the specification. The fast corner is a run of its own: -D power_corner=FF --only power,ir with its own --out.
+[vars]
+power_corner = "SS"
+
 [power]
+corner = "$power_corner"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"

@@ -2,9 +2,12 @@
 
 `timescale 1ns/1ps
 
-module latur_sc_tb;
+// Give LANES the DUT's lane count. The sign-off bench may not override a design
+// parameter, so the two-lane bench passes LANES to the DUT in a copy of this file.
+module latur_sc_tb #(
+  parameter int LANES = 1
+);
 
-  localparam int LANES = 1;
   localparam int INPUT_DEPTH = 1 << 17;
   localparam int OUTPUT_DEPTH = 1 << 16;
   localparam int RESET_CYCLES = 8;

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""DRC window tally"""
+import argparse
+import bisect
+import collections
+import math
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+
+
+def fail(message):
+    print(f"drc windows: {message}")
+    print("DRC WINDOWS FAIL")
+    sys.exit(1)
+
+
+# Read the die box from the DEF's header
+def die_box(def_path):
+    units = None
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+            if match and units:
+                return [int(value) / units for value in match.groups()]
+            if line.startswith("COMPONENTS"):
+                break
+    fail(f"{def_path} has no UNITS and DIEAREA lines before its components")
+
+
+# Find the grid square that a window file holds whole: the deck's cut keeps every small shape inside the window and
+# only those within its margin outside, so the square with the most small shapes is the window
+def window_square(path, xs, ys):
+    layout = db.Layout()
+    layout.read(str(path))
+    counts = collections.Counter()
+    for index in layout.layer_indexes():
+        for shape in layout.top_cell().shapes(index).each():
+            box = shape.dbbox()
+            if box.width() < 1 and box.height() < 1:
+                centre = box.center()
+                counts[bisect.bisect_right(xs, centre.x) - 1, bisect.bisect_right(ys, centre.y) - 1] += 1
+    ranked = counts.most_common(2)
+    if len(ranked) < 2 or ranked[0][1] < 4 * ranked[1][1]:
+        fail(f"{path} holds no square clearly: {ranked}")
+    return ranked[0][0]
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs, each as SEED=FOLDER")
+args = parser.parse_args()
+
+# Lay the die's grid of windows
+left, bottom, right, top = die_box(args.def_file)
+columns, lines = math.ceil((right - left) / WINDOW_UM), math.ceil((top - bottom) / WINDOW_UM)
+xs = [left + (right - left) * i / columns for i in range(columns + 1)]
+ys = [bottom + (top - bottom) * j / lines for j in range(lines + 1)]
+print(f"drc windows: die {right - left:.3f} x {top - bottom:.3f} um, {columns} x {lines} = {columns * lines} windows")
+
+# Tally each run's windows
+drawn = set()
+for run in args.runs:
+    seed, folder = run.split("=", 1)
+    files = sorted(Path(folder, "drc").glob("window*.gds"))
+    if not files:
+        fail(f"{folder}/drc holds no window files")
+    squares = {window_square(path, xs, ys) for path in files}
+    if len(squares) != len(files):
+        fail(f"{folder}: {len(files)} window files give only {len(squares)} squares")
+    new = len(squares - drawn)
+    drawn |= squares
+    print(f"drc windows: seed {seed}: {len(files)} windows, {new} not drawn before, {len(drawn)} in all")
+print(f"drc windows: {len(drawn)} of {columns * lines} windows drawn, {columns * lines - len(drawn)} undrawn")
