@@ -7,10 +7,10 @@ latur_sc,core_area_um2,36776.1
 latur_sc,die_area_um2,38476.2
 latur_sc,excepted_endpoints,0
 latur_sc,exceptions,2
-latur_sc,hold_slack_ns,0.004821
+latur_sc,hold_slack_ns,0.008091
 latur_sc,period_ns,0.889
-latur_sc,power_mw,100.665
+latur_sc,power_mw,95.4408
 latur_sc,setup_slack_ns,0.00433
 latur_sc,synth_cells,88762
 latur_sc,timed_endpoints,44716
-latur_sc,wire_length_um,406847
+latur_sc,wire_length_um,406848
