@@ -38,7 +38,7 @@ Findings
        requirement's.
      - ``case=workload`` printing ``pixels_per_lane_cycle`` (at least 0.75),
        and the budget table of the specification
-     - passes: 0.968 in ``case=workload`` (sign-off bench, commit ``c060117``)
+     - passes: 0.968 in ``case=workload`` (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - R2
      - The platform's SRAM model ORs a write into the old word and gives an
        unknown output after an idle cycle. The third job, back in the first
@@ -49,9 +49,8 @@ Findings
        loads only in the cycle after a read of its bank.
      - ``case=halves`` on the RTL and on both netlists, and the RTL assertion
        on bank output register loads
-     - passes on the RTL (sign-off bench, commit ``c060117``), and on the
-       synthesized and the routed netlist (sign-off gatesim, whole run on the
-       build of commit ``2f7e32c``)
+     - passes on the RTL (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``), and on the
+       synthesized and the routed netlist (sign-off gatesim, whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - R3
      - With the lines of a tile sent one after another, all eight beats of a
        line go to one bank pair, and forced writes reach about 319 a tile
@@ -68,7 +67,7 @@ Findings
      - serious
      - The first beat of a tile packet waits until its half is released.
      - ``case=halves`` with long output back-pressure, checked bit for bit
-     - passes (sign-off bench, commit ``c060117``)
+     - passes (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - R5
      - A job whose pixels all lie outside the volume reads nothing, so a half
        released at its last read is never released. A zero-width job never
@@ -78,7 +77,7 @@ Findings
        width or height gives no output beat and still consumes its tile.
      - ``case=edges``, with jobs wholly outside the volume and zero-size
        rectangles between normal jobs
-     - passes (sign-off bench, commit ``c060117``)
+     - passes (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - R6
      - With a synchronous reset, ``s_axis_tready`` and ``m_axis_tvalid`` are
        still high from their registers in the first cycle of reset, so a beat
@@ -89,7 +88,7 @@ Findings
      - The reset runs (``reset=mid``, ``reset=held_in``, ``reset=held_out``)
        with the assertion that no handshake completes while ``rst_n`` is low,
        and the path in sign-off timing
-     - bench passes (commit ``c060117``); the path meets setup at SS in sign-off timing (commit ``f048854``)
+     - bench and sign-off timing pass, setup met at SS (whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - R7
      - A tile of about 800 pixels keeps two lanes busy for only 400 of its 513
        load cycles, and the first load is never hidden, so a short window
@@ -109,7 +108,7 @@ Findings
        one.
      - ``case=edges`` at indices 62.98, 63.0 and 127.0, and the mapper unit
        test
-     - passes (sign-off bench and mapper unit test, commit ``c060117``)
+     - passes (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``, and mapper unit test, commit ``c060117``)
    * - R9
      - Turned by 90 degrees, the macro's 139 signal pins line up on one M4
        track, each M5 strap across the pin edge removes a pin, and the M4
@@ -120,7 +119,7 @@ Findings
      - Trial floorplan with global routing of the macro nets and no overflow
        in the pin channels, and the floorplan check holding orientations to
        R0 and MY
-     - global routing with no overflow and detailed routing with no violation (commit ``f048854``); floorplan check passes
+     - global routing with no overflow (commit ``f048854``), detailed routing with no violation and sign-off routing passing (whole sign-off run of the fresh rebuild of commit ``471dee6``); floorplan check passes
    * - R10
      - Fed at the chip's M8 crossings, the block's own drop could use the
        whole 3%, and the chip's straps add to it.
@@ -129,7 +128,7 @@ Findings
        feed points, and the integration notes state the split and the M8
        pitch.
      - Sign-off ``ir`` with the sources at the M8 crossings
-     - sign-off ``ir``: 1.40% static drop at the modelled M8 crossings (commit ``f048854``)
+     - sign-off ``ir`` at the modelled M8 crossings: 1.52% at SS and 1.56% at FF (whole sign-off run of the fresh rebuild of commit ``471dee6`` and its FF run; ``runs/ir_corners.rst``)
    * - R11
      - The macro's 50 ps hold time at every corner leaves each of the 592
        SRAM inputs 22 to 30 ps short at FF, which needs 600 to 1,200 hold
@@ -139,7 +138,7 @@ Findings
        about 580 ps of slack.
      - Hold at FF in sign-off timing, and the hold buffer count in the run
        record
-     - sign-off hold at FF +1.7 ps with 2,797 hold buffers in all (commit ``f048854``)
+     - sign-off hold at FF +8.1 ps (whole sign-off run of the fresh rebuild of commit ``471dee6``); 2,797 hold buffers in all at commit ``f048854``
    * - R12
      - Turned macros in rows of four took 4 x 42 + 24 = 192 um, the whole core
        width, and utilization counted over the area left by the macros gave a
@@ -170,7 +169,7 @@ Findings
        two configuration slots of the first fix later gave way to the job
        queue of S1, and the half rule alone protects the half.
      - ``case=halves`` with several queued jobs and long output back-pressure
-     - passes (sign-off bench, commit ``c060117``)
+     - passes (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - R15
      - At three lanes, the constant-depth plane's tiles (mean about 1,070
        pixels) are bound by the 513-beat load to 0.70 or less, and to 0.665
@@ -189,8 +188,14 @@ Findings
      - The prefix rule is applied again in every cycle to the lanes that
        remain.
      - ``case=edges`` with pixel steps larger than one beam near the apex,
-       and the back-end unit test
-     - no lane conflicts at one lane; the prefix rule passes the back-end unit test at two lanes
+       the back-end unit test, and the two-lane bench
+       (``scripts/two_lane_bench.sh``: the RTL built at ``LANES`` = 2 against
+       the model, with every conflict counted and checked each cycle)
+     - no lane conflicts at one lane. At two lanes the prefix rule passes the
+       back-end unit test, and the two-lane bench passes 11 of 11 runs with
+       16,364 conflicting groups (own checks, commit ``471dee6``). The planted
+       fault ``two_lane_conflict``, which lets both lanes of a conflicting
+       group issue together, makes it fail
    * - S1
      - A tile of about 1,580 pixels sent as 40 strips of 40 pixels. With two
        configuration slots, the next tile's configuration is accepted only
@@ -200,7 +205,7 @@ Findings
      - A job queue of 32 entries holds the rectangles of one tile ahead of
        the next tile's configuration, so that they cover its 513-cycle load.
      - ``case=workload`` figure, and the budget table
-     - passes: 0.968 in ``case=workload`` (sign-off bench, commit ``c060117``)
+     - passes: 0.968 in ``case=workload`` (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - S2
      - The mapper uses x/z, y/z and the distance, which lose the sign of z. A
        pixel at (-2, -1, -40) maps like (2, 1, 40) and shows tissue from the
@@ -210,7 +215,7 @@ Findings
        down to its output, so such a pixel is 0 and reads no bank.
      - ``case=edges`` with pixels behind the apex, and the mapper unit test
        with z at or below 0
-     - passes (sign-off bench and mapper unit test, commit ``c060117``)
+     - passes (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``, and mapper unit test, commit ``c060117``)
    * - S3
      - A half released when its last job ends during an input gap. A reuse
        RECT arriving next either waits for a tile that never comes, or reads
@@ -220,7 +225,7 @@ Findings
        accepted and every job of its tile has issued its last group.
      - ``case=edges`` with an input pause while a job ends and a reuse RECT
        after it, ``case=random`` with input gaps, and the front-end unit test
-     - passes: ``case=edges`` pauses the input while a job ends, then sends a reuse RECT (sign-off bench, commit ``c060117``)
+     - passes: ``case=edges`` pauses the input while a job ends, then sends a reuse RECT (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - S4
      - ``rst_n`` alone pulsed while the source sends reuse rectangles. The
        source goes on with a reuse RECT, the block holds no tile, the job
@@ -232,7 +237,7 @@ Findings
        tile.
      - ``case=reset_mid.a`` with ``reset=mid`` and ``after=reset_mid.b``,
        whose second part goes on mid-packet and with reuse RECT packets
-     - passes (sign-off bench, commit ``c060117``)
+     - passes (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
    * - S5
      - The configuration held no axis lengths, so the inside test used those
        of the reference volume. In a volume of 48 beams, a pixel at beam 47.5
@@ -240,7 +245,7 @@ Findings
      - serious
      - The FULL packet carries NB, NE and NR, and the inside test uses them.
      - ``case=edges`` with a volume of 48 beams
-     - passes (sign-off bench, commit ``c060117``)
+     - passes (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
 
 The reviews also asked how the requirements' "coordinate order" of the pixels
 is meant. It is raster order within each job's rectangle, as the

@@ -130,6 +130,12 @@ from the floorplan into ``signoff/latur_sc.sources.toml``. If the chip's straps 
 laid out at a wider pitch, the block's figure no longer holds and the
 analysis must be repeated with that pitch.
 
+Fed so, the block's own drop in the sign-off run of the fresh rebuild of
+commit ``471dee6`` was 1.52% (9.6 mV, on VSS) at SS and 1.56% (12.0 mV, on
+VSS) at FF, over the workload's traffic, within the block's 2% share. The
+worst points at both corners are clock buffers beside the macro block's edges
+(``runs/ir_corners.rst``).
+
 Routing layers
 ==============
 
@@ -204,7 +210,12 @@ view (a fast clock-to-output above 0.8 of the slow one on any output), and the
 sign-off fault ``views_both_corners`` shows it failing on one.
 
 What the views hold (from the views stage of the clean build of commit
-``c1600ce``; figures in ps, SS then FF):
+``c1600ce``; figures in ps, SS then FF). The views of commit ``471dee6``
+differ from those only where the hold stage made a port's flop RVT: the
+clock-to-output of ``m_axis_tdata[14]`` and ``[15]`` rose from 392 to 419 ps
+at SS and from 239 to 248 ps at FF, and the setup requirements of
+``s_axis_tdata[113]`` to ``[116]`` rose by up to 11 ps at SS. The figures below
+hold for both:
 
 - every port's arcs against ``clk`` over the input slew and output load:
   setup and hold at the 142 inputs other than ``clk``, clock-to-output at the
@@ -227,12 +238,15 @@ The abstract blocks M1 to M7 from the origin to 229.932 x 163.643 um, the
 extent of the block's shapes; the 2.16 um strips along the north and east
 edges hold nothing of the block.
 
-The block's own margins are thin: +4.3 ps of setup at SS and +4.8 ps of hold
-at FF in its sign-off run. The ECO stage pads every endpoint under 8 ps of
-hold to keep that hold margin. Timed flat inside a chip, with the chip's
-clock and wires around it, a block's internal hold can read several
-picoseconds worse than it does alone, so the chip's flat timing must be read
-for hold inside this block as well as at its ports; this has not been done.
+The block's own margins are thin: +4.3 ps of setup at SS and +8.1 ps of hold
+at FF, in both modes, in the sign-off run of the fresh rebuild of commit
+``471dee6``. The ECO stage pads the endpoints under 8 ps of hold before it
+routes every net again, and the hold stage then swaps cells to RVT on each
+path that the reroute left under 8 ps, so that the block keeps that margin.
+Timed flat inside a chip, with the chip's clock and wires around it, a
+block's internal hold can read several picoseconds worse than it does alone,
+so the chip's flat timing must be read for hold inside this block as well as
+at its ports; this has not been done.
 
 Gather network note
 -------------------
@@ -265,9 +279,11 @@ length of the layer's routing tracks inside the region less what the macros'
 obstructions and the VDD and VSS wires and vias take. The standard cells' own
 M1 shapes are not taken off.
 
-From the signed-off build of commit ``c1600ce``, by
-``scripts/gather_note.py`` on its ``final.def`` (SHA-1
-``dc8641ad21f500ddd1d76b17770bea758944e3eb``) in 13 s:
+From the fresh rebuild of commit ``471dee6`` (``make signoff`` with an empty
+``build/``, the run in ``runs/signoff_run.txt``), by ``make handoff`` on its
+``final.def`` (SHA-1 ``7bf3872ff6393be1949e4ab1be53d336c232b8b8``). The
+hold stage of that flow changes no wire, and the figures equal those that the
+script gave on the signed-off build of ``c1600ce``:
 
 .. list-table::
    :header-rows: 1

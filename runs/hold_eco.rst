@@ -86,3 +86,87 @@ both modes, worst slew 0.2999 ns (SS), 91,130 placed cells, 0 router
 violations, 0 DRC markers beyond the stock rules on the 82 windows drawn, and
 the own checks 5 of 5. The committed Liberty views were then replaced by that
 build's, which the ``rebuilt`` check had found equal within its tolerance.
+
+Hold stage after the reroute
+============================
+
+The 8 ps margin of the ECO stage selects endpoints before every net is routed
+again, and the reroute gave up to 3.2 ps back, so the block left with +4.8 ps.
+The hold stage (``flow/hold.tcl``, between the ECO stage and fill) reads hold
+on the rerouted and extracted design and repairs what is still under 8 ps.
+On the ECO database of ``c1600ce`` the flow listed 23 such endpoints (17 scan
+inputs, 5 SRAM write-data pins, 1 other), between 4.8 and 8.0 ps.
+
+New buffers, routed in place
+----------------------------
+
+The first three attempts put a ``BUFx2_ASAP7_75t_R`` in front of each of the
+23 endpoints, legalised it among locked cells, took the wires off the 46
+touched nets and routed them with ``global_route -start_incremental`` and
+``-end_incremental`` (which rerouted 45 nets) and a new ``detailed_route``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Markers after passes 0, 1, 2
+     - Outcome
+   * - Every net keeps its guides
+     - 67, 35
+     - ``[ERROR DRT-1231] Pin u_address_stage.last_valid\[4\]$_SDFF_PP0_/SE does not have access point``
+       in pass 2. Track assignment took 364,219 vertical wires, so the router
+       routed every guided net again over its own wires.
+   * - Guides dropped from the 91,166 untouched nets
+     - 69, 35
+     - the same DRT-1231 on the same pin; track assignment now took 135
+       vertical wires
+   * - As the second, with the wires of that pin's net
+       (``scan_enable_tree_0_388_net``) taken off too
+     - 81, 35, 35
+     - 35 markers (33 metal spacing on M1 and M2, 2 shorts on M2) stayed
+       through the guide and stubborn tile passes, about 20 minutes in; the
+       run was stopped
+
+The new cells sit where kept wires already run, and the router could neither
+clear those wires (their nets had no guides) nor rip them up and route them
+again (their pins had no access point in the incremental session). Routing
+every net again, as the ECO stage does, would move hold by up to 3 ps once
+more.
+
+Vt swaps
+--------
+
+The stage now slows each path under the margin by swapping one of its cells
+to RVT, which has the same footprint and pins in ASAP7, so no wire changes
+and the ECO stage's extraction still holds. It takes the cell nearest the
+endpoint that is LVT or SLVT and whose pins all keep over 40 ps of setup, and
+reads hold again after each round::
+
+    [INFO FLW-0120] Round 1: 23 endpoints with hold slack under 8.0 ps.
+    [INFO FLW-0120] Round 2: 17 endpoints with hold slack under 8.0 ps.
+    [INFO FLW-0120] Round 3: 1 endpoints with hold slack under 8.0 ps.
+    [INFO FLW-0120] Round 4: 1 endpoints with hold slack under 8.0 ps.
+    [INFO FLW-0124] Setup 4.3 to 4.3 ps, hold 4.8 to 8.1 ps, 42 cells swapped to RVT.
+
+All 42 are ``SDFHx1`` scan flops, the capturing flop or the one that launches
+the path. The stage took 100 s. The views changed where a swapped flop meets a
+port: ``m_axis_tdata[14]`` and ``[15]`` come from ``u_output_packer.m_data``
+flops that are now RVT, and their clock-to-output in the SS view rose from
+392 to 419 ps. After the stage 18.2% of the cells are LVT, 63.0% RVT and
+18.8% SLVT, as ``report_vt_share`` gives them.
+
+On that database, ``signoff run --only slack,clocks,electrical,corners,sdc,constrained``
+read hold +8.1 ps at FF and setup +4.3 ps at SS in both modes, and the
+slack, electrical and corners checks passed.
+
+Fresh rebuild
+-------------
+
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of ``471dee6``, with an
+empty ``build/`` and ``HOME``, gave the trial's figures in its ECO and hold
+stages (``Setup 3.2 to 4.3 ps, hold 2.5 to 4.8 ps, 74 buffers added.`` and
+``Setup 4.3 to 4.3 ps, hold 4.8 to 8.1 ps, 42 cells swapped to RVT.``), and
+its whole sign-off run ended ``SIGNOFF PASS latur_sc: 30 passed``
+(``signoff_run.txt``): hold +8.09 ps at FF and setup +4.33 ps at SS in both
+modes, hold +16.9 ps at SS, and the own checks 6 of 6. The margin of the
+stage is reached at sign-off.

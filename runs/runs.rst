@@ -179,3 +179,33 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 0 beyond stock markers, on 82 of 408 windows
      - 17,363
      - hold_eco.rst, signoff_run.txt, own_checks.txt
+   * - Hold stage, buffers routed in place (three attempts)
+     - trial on the ECO database of ``c1600ce``, not committed
+     - hold stage: DRT-1231 twice, then 35 router markers that stayed
+     - +4.3 (flow, before)
+     - 0
+     - +4.8 (flow, before)
+     - 0 (incremental, 45 nets)
+     - not run
+     - not reached
+     - hold_eco.rst
+   * - Hold stage, Vt swaps
+     - trial of ``471dee6``'s stage on the ECO database of ``c1600ce``
+     - hold stage, fill, GDS, views, sign-off slack, clocks, electrical, corners, sdc, constrained
+     - +4.3 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0 (no wire changed)
+     - not run
+     - 17,528 (flow)
+     - hold_eco.rst
+   * - Fresh rebuild with the hold stage, ``make signoff``
+     - ``471dee6``
+     - every stage from an empty build, GDS, views, one whole sign-off run: SIGNOFF PASS; power and IR at FF; own checks 6 of 6
+     - +4.3 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0 (stage's own route)
+     - 0 beyond stock markers, on 82 of 408 windows; five seeds in drc_seeds.rst
+     - 17,363
+     - hold_eco.rst, ir_corners.rst, drc_seeds.rst, signoff_run.txt, own_checks.txt

@@ -14,40 +14,48 @@ macros.
 ![Routed layout](runs/routed.png)
 
 The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone of commit `c1600ce`, with an empty `build/` and an empty `HOME`,
-rebuilt every stage from synthesis to GDS and the hand-off views in 94
-minutes, and its `signoff run signoff/latur_sc.toml -j 12 --record` gave
-`SIGNOFF PASS latur_sc: 30 passed; not applicable: frozen, antenna, levels,
-record` (`runs/signoff_run.txt`, figures in `runs/signoff.csv`). The own
-checks in the same run gave `checks: 5 passed, 0 failed` (scan shift through
-all eight chains of the final netlist, four-state, gather latency 4 cycles,
-SLVT 18.82%, hand-off views; `runs/own_checks.txt`), and `make handoff`
-gathered the hand-off set. Every figure below comes from that run unless its
-source says otherwise, and the picture above is its routed design. The
-frozen design without the hold padding (commit `5e33e55`) had also passed in
-the same way, with hold +1.2 ps (`runs/hold_eco.rst`).
+fresh clone of commit `471dee6`, with an empty `build/` and an empty `HOME`,
+rebuilt every stage from synthesis to GDS and the hand-off views in 107
+minutes (2026-12-25), and its `signoff run signoff/latur_sc.toml -j 12
+--record` gave `SIGNOFF PASS latur_sc: 30 passed; not applicable: frozen,
+antenna, levels, record` (`runs/signoff_run.txt`, figures in
+`runs/signoff.csv`). In the same run the power and IR checks passed again at
+FF, the own checks gave `checks: 6 passed, 0 failed` (scan shift through all
+eight chains of the final netlist, four-state, the two-lane bench, gather
+latency 4 cycles, SLVT 18.82%, hand-off views; `runs/own_checks.txt`), and
+`make handoff` gathered 30 files. Every figure below comes from that run
+unless its source says otherwise, and the picture above is its routed
+design.
+
+Release 1.0 has not been made yet. It is the run of `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone, with the sign-off command's release
+bars, and this README names it once that run has passed.
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
-| Clock, func mode | 889 ps, setup and hold at SS and FF | setup +4.3 ps at SS, hold +4.8 ps at FF, after the hold padding of the ECO stage (`runs/hold_eco.rst`) | sign-off slack |
-| Clock, shift mode | 10 ns | setup +3.82 ns, hold +4.8 ps | sign-off slack |
+| Clock, func mode | 889 ps, setup and hold at SS and FF | setup +4.3 ps at SS (+70.5 ps at FF), hold +8.1 ps at FF (+16.9 ps at SS) | sign-off slack |
+| Clock, shift mode | 10 ns | setup +3.82 ns at SS, hold +8.1 ps at FF | sign-off slack |
+| Hold margin kept for flat chip timing | 8 ps at FF, the flow's own | +8.1 ps, after the hold stage's Vt swaps (`runs/hold_eco.rst`) | sign-off slack |
 | Input delay, range-line stream | 330 ps | met, in the SDC from the mean clock arrival | sign-off sdc, slack |
 | Output delay, pixel stream | 355 ps | met, in the SDC from the mean clock arrival | sign-off sdc, slack |
 | Slew, capacitance, fanout | Liberty and SDC limits | worst slew 0.2999 ns at SS and 0.2936 ns at FF against 0.32 ns, after the ECO stage (`runs/eco.rst`) | sign-off electrical |
 | Clock tree | none set; SRAM clocks about 40 ps early | insertion 328 ps at SS, skew 41.8 ps, clock slew 29.1 ps at TT | sign-off figures `clock_latency_ns`, `clock_skew_ns`, `clock_slew_ps` |
 | Gather latency | at most 4 cycles | 4 cycles (netlist count; RTL assertion in every bench run) | `scripts/gather_latency.tcl` |
 | SLVT share | at most 25% of cells | 18.82% of the routed cells | `scripts/vt_share.tcl` on the final database |
-| Static IR drop | 3% per rail | 1.40% (9.8 mV), fed at the modelled M8 crossings | sign-off ir |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the 27,665 markers in 13 rules that stock blocks break too, on 82 of 408 windows; LVS trace clean; 0 router violations | sign-off drc, lvs, routing |
-| Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1) | sign-off bench |
-| Utilization at freeze | 46% | 45.96% at the floorplan from the synthesized netlist; 47.66% placed and routed (outline 232.092 x 165.78 um, frozen) | `make check`, sign-off placement |
-| Planned size | about 50,000 cells | 88,762 synthesized, 91,130 placed and routed (planned size corrected, see `runs/trial_synthesis.rst`) | sign-off size, placement |
+| Static IR drop at SS | 3% per rail | 1.52% (9.6 mV, VSS), fed at the modelled M8 crossings | sign-off ir (`runs/ir_corners.rst`) |
+| Static IR drop at FF | 3% per rail | 1.56% (12.0 mV, VSS) | sign-off ir with `-D power_corner=FF` |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the stock rules on 238 of 408 windows over five seeds; LVS trace clean; 0 router violations | sign-off drc (five seeds, `runs/drc_seeds.rst`), lvs, routing |
+| Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1); 0.810 in the workload at two lanes | sign-off bench; `scripts/two_lane_bench.sh` |
+| Lane conflicts at `LANES` = 2 | the prefix rule, model's counts | 11 of 11 runs, 16,364 conflicting groups checked | `scripts/two_lane_bench.sh` (own checks, CI) |
+| Outline | at most 38,477 um² (frozen at 46% utilization) | 38,476.2 um² (232.092 x 165.78 um) | sign-off goals, placement |
+| Utilization | 46% at freeze | 45.96% at the floorplan from the synthesized netlist; 47.66% placed and routed | `make check`, sign-off placement |
+| Planned size | about 50,000 cells, corrected to about 100,000 in the specification, section Lane count | 88,762 synthesized, 91,130 placed and routed (`runs/trial_synthesis.rst`) | sign-off size, placement |
 | Bench coverage | 90% lines and branches | 100% lines, 99.8% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off mutants |
-| Power | none set | 100.7 mW at TT over the workload traffic | sign-off power |
-| Planted faults | each caught | 5 of 5 | sign-off faults |
+| Power | none set | 95.4 mW at SS, 111.9 mW at FF, over the workload traffic | sign-off power |
+| Planted faults | each caught | 6 of 6 | sign-off faults |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built (`make views`, `make handoff`); LEF and Liberty at SS and FF committed in `views/`, equal to the rebuilt ones | sign-off rebuilt, `scripts/check_views.py` (`runs/views.rst`) |
 
 ## RTL and outline freeze
@@ -60,25 +68,29 @@ from the synthesized netlist's 11,284 um² of cells and 5,618 um² of macros at
 `flow/floorplan.tcl`; a floorplan run with the fixed figures wrote a DEF
 identical to the one it replaced. Placed and routed, the cells measure
 11,745 um² and utilization is 47.66% (sign-off placement, run of commit
-`c1600ce`). After freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. Since freeze, the ECO stage
-has gained hold padding (commit `c1600ce`, for the reason in
-`runs/hold_eco.rst`); the RTL and the outline did not change.
+`471dee6`). The outline also stands in the locked limits as the goal
+`die_area_um2` of at most 38,477 um². After freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. Since
+freeze, the ECO stage has gained hold padding (commit `c1600ce`) and the flow
+a hold stage after it (commit `471dee6`), for the reasons in
+`runs/hold_eco.rst`; the RTL and the outline did not change.
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the bit-exact reference
 model, the full-size RTL (frozen), the self-checking bench (12 runs) with
-coverage and mutants, the lane count, the flow to GDS on the frozen outline
-with the slew and hold ECO as a stage of its own, the routed database, final netlist
-and SPEF in `build/latur_sc/final.*`, the hand-off views and set
-(`make views`, `make handoff`; integration notes, section "Hand-off"), and
-every sign-off check, in one whole run that passed. The gather network's wire
-note is in `runs/route.rst`.
+coverage and mutants, the two-lane bench of the RTL at `LANES` = 2, the lane
+count, the flow to GDS on the frozen outline with the slew and hold ECO and
+the hold stage as stages of their own, the routed database, final netlist
+and SPEF in `build/latur_sc/final.*`, power and IR at SS and FF, the
+hand-off views and set with the gather network note (`make views`,
+`make handoff`; integration notes, section "Hand-off"), and every sign-off
+check, in one whole run of a fresh clone that passed.
 
-Open, in `signoff/pending`: the planned size, whose locked ceiling of
-100,000 cells stands against the requirements' about 50,000
-(`planned_size`).
+Open: release 1.0, whose run with the release bars has not been made. No
+item stands in `signoff/pending`: the locked planned size of 100,000 cells
+stands against the requirements' about 50,000, which the specification
+corrects in its section Lane count, and no check fails under it.
 
 ## Known weaknesses
 
@@ -91,16 +103,27 @@ Open, in `signoff/pending`: the planned size, whose locked ceiling of
 - The workload shows no forced write cycles at one lane; forced writes are
   exercised by `case=edges` (302 cycles) and the back-end unit test.
 - The SRAM clock pins land between 4 and 61 ps before the flops' mean
-  arrival, not a steady 40 ps; hold at FF passes with +4.8 ps.
-- The DRC deck ran on 82 of the die's 408 windows, the sign-off tool's draw;
-  the other windows were not checked in this run.
-- Setup and hold margins are small (+4.3 ps and +4.8 ps). The route stage
-  repairs nothing after global routing. The ECO stage pads the endpoints
-  under 8 ps of hold before it routes every net again, and the reroute takes
-  up to about 3 ps back; with 12 ps, setup missed by 0.6 ps
-  (`runs/hold_eco.rst`). Flat timing inside a chip can take a few picoseconds
-  of hold from a block, so a chip that takes more than 4.8 ps needs its own
-  repair; the chip has not been timed flat.
+  arrival, not a steady 40 ps; hold at FF passes with +8.1 ps.
+- The DRC deck ran on 238 of the die's 408 windows over five seeds
+  (`runs/drc_seeds.rst`); 170 windows were never checked.
+- The setup margin is small (+4.3 ps at SS). The route stage repairs nothing
+  after global routing. The ECO stage pads the endpoints under 8 ps of hold
+  before it routes every net again, which takes up to about 3 ps back, and
+  the hold stage then swaps 42 scan flops to RVT to bring every endpoint back
+  to 8 ps. Buffers routed in place among the kept wires stopped the detailed
+  router (DRT-1231) and were given up (`runs/hold_eco.rst`). Flat timing
+  inside a chip can take a few picoseconds of hold from a block, so a chip
+  that takes more than 8.1 ps needs its own repair; the chip has not been
+  timed flat.
+- The hold stage's swaps reach two ports: the clock-to-output of
+  `m_axis_tdata[14]` and `[15]` rose by 27 ps at SS in the views, and the
+  setup requirements of `s_axis_tdata[113]` to `[116]` by up to 11 ps.
+- The worst static drop at SS and FF lies at large clock buffers beside the
+  macro block (in the pin channel of banks 4 and 5, and under bank 0), a
+  local peak of 12.0 mV against a median of 1.4 mV at FF; the grid was not
+  strengthened there (`runs/ir_corners.rst`).
+- The two-lane RTL passes its bench but was not synthesized, placed or
+  timed; the block is built at one lane.
 - The ECO stage routes every net again in the route stage's guides, since a
   new session's detailed router routes every guided net over any wires it
   finds; it takes about 27 minutes at 12 threads.
@@ -119,13 +142,17 @@ and Python 3.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, then synthesis, floorplan and global placement, `signoff --early` and the floorplan check |
+| `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, then synthesis, floorplan and global placement, `signoff --early`, the floorplan check and the own checks (the two-lane bench among them) |
 | `make place` | synthesis, floorplan, scan flops, grid, global placement and scan chains into `build/latur_sc/` |
-| `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run`, the own checks and the hand-off set (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run`, its power and IR checks again at FF, the own checks and the hand-off set (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars) |
 | `make eco` | the slew and hold ECO on the routed design (`flow/eco.tcl`), before fill |
+| `make hold` | the hold stage after the ECO: Vt swaps on the paths still under 8 ps of hold (`flow/hold.tcl`) |
 | `make views` | the abstract LEF and the SS and FF Liberty views of the final database, one corner a session, into `build/latur_sc/views/` |
-| `make handoff` | GDS, database, netlist, SPEF, views and SDC, with the last sign-off run's timing and IR reports, into `build/latur_sc/handoff/` with a SHA-1 list |
+| `make handoff` | GDS, database, netlist, SPEF, views and SDC, with the last sign-off run's timing, power and IR reports at SS and FF and the gather note, into `build/latur_sc/handoff/` with a SHA-1 list |
+| `scripts/two_lane_bench.sh` | builds the RTL at `LANES` = 2 with Verilator and runs the two-lane cases against the model (about 2 minutes) |
+| `scripts/drc_windows.py` | counts the distinct DRC windows that several `signoff run --only drc --seed N` runs drew |
 | `python3 model/gen_cases.py` | regenerates the bench vectors in `tests/cases/` |
+| `python3 model/gen_two_lane_cases.py` | regenerates the two-lane cases and their run list in `tests/cases/` |
 | `python3 model/budget.py` | prints the throughput budget of the reference plane set |
 
 `build/` is a scratch folder (a link to a cache folder on the development
