@@ -202,6 +202,10 @@ last, gathers the set into ``build/latur_sc/handoff``:
 The views are also committed under ``views/``, and the sign-off run checks
 that they equal the ones just built.
 
+Release 1.0 is commit ``6d79d00``. Its hand-off set is the one that the
+release run (``make signoff SIGNOFF_ARGS=--release`` on a fresh clone) gathered,
+30 files with their SHA-1 in ``MANIFEST``.
+
 The timing views are written one corner a session. With both corners loaded,
 a fast view written from the frozen design before its hold padding read 423 ps of clock-to-output on
 ``m_axis_tlast`` in place of 255 ps, about the slow corner's figure, which

@@ -64,6 +64,11 @@ by that rule the undrawn windows are those with less signal wire. Seeds 1
 to 3 also ran on the signed-off GDS of ``c1600ce``, and seed 4 on the trial
 build of the hold stage, all with no marker beyond the stock rules.
 
+The release build of ``6d79d00`` streamed a GDS that differs from this one by
+0.8 um of wire and 2 vias; its own draw (seed 0, the same 82 windows, 27,665
+stock markers) also passed with no marker beyond the stock rules. Seeds 1 to
+4 were not run on it.
+
 ``scripts/drc_windows.py`` stops with ``DRC WINDOWS FAIL`` on a folder that
 holds no window files (``drc windows: /tmp/drc holds no window files``), and
 on a window file in which no square stands out.

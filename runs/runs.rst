@@ -209,3 +209,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 0 beyond stock markers, on 82 of 408 windows; five seeds in drc_seeds.rst
      - 17,363
      - hold_eco.rst, ir_corners.rst, drc_seeds.rst, signoff_run.txt, own_checks.txt
+   * - Release 1.0, ``make signoff SIGNOFF_ARGS=--release``
+     - ``6d79d00``
+     - every stage from an empty build, GDS, views, one whole sign-off run with the release bars: SIGNOFF PASS, record 17 of 17; power and IR at FF; own checks 6 of 6
+     - +4.3 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0 (stage's own route)
+     - 0 beyond stock markers, on 82 of 408 windows
+     - 17,363
+     - release_run.txt, release_own_checks.txt

@@ -13,23 +13,25 @@ macros.
 
 ![Routed layout](runs/routed.png)
 
-The design is **signed off**: `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone of commit `471dee6`, with an empty `build/` and an empty `HOME`,
-rebuilt every stage from synthesis to GDS and the hand-off views in 107
-minutes (2026-12-25), and its `signoff run signoff/latur_sc.toml -j 12
---record` gave `SIGNOFF PASS latur_sc: 30 passed; not applicable: frozen,
-antenna, levels, record` (`runs/signoff_run.txt`, figures in
-`runs/signoff.csv`). In the same run the power and IR checks passed again at
-FF, the own checks gave `checks: 6 passed, 0 failed` (scan shift through all
-eight chains of the final netlist, four-state, the two-lane bench, gather
-latency 4 cycles, SLVT 18.82%, hand-off views; `runs/own_checks.txt`), and
-`make handoff` gathered 30 files. Every figure below comes from that run
-unless its source says otherwise, and the picture above is its routed
-design.
-
-Release 1.0 has not been made yet. It is the run of `make signoff
-SIGNOFF_ARGS=--release` on a fresh clone, with the sign-off command's release
-bars, and this README names it once that run has passed.
+**Release 1.0** is commit `6d79d00`. The release run of 2026-12-25 (02:08
+to 03:51 UTC), `make signoff SIGNOFF_ARGS=--release` on a fresh clone of that
+commit with an empty `build/` and an empty `HOME`, rebuilt every stage from
+synthesis to GDS and the hand-off views, and its `signoff run
+signoff/latur_sc.toml -j 12 --release`, with the sign-off command's release
+bars, gave `SIGNOFF PASS latur_sc: 31 passed; not applicable: frozen,
+antenna, levels`, its figures within the run record (`record`, 17 of 17). In
+the same run the power and IR checks passed again at FF, the own checks gave
+`checks: 6 passed, 0 failed` (scan shift through all eight chains of the
+final netlist, four-state, the two-lane bench, gather latency 4 cycles, SLVT
+18.82%, hand-off views) and `make handoff` gathered 30 files
+(`runs/release_run.txt`, `runs/release_own_checks.txt`). Every figure below
+comes from the release run unless its source says otherwise. The record of
+`runs/signoff.csv` comes from the same flow's run with `--record` on a fresh
+clone of commit `471dee6` (`runs/signoff_run.txt`, 107 minutes). Commit
+`6d79d00` only adds that record to it, and the two builds gave the same
+slack, power, IR and areas, with 0.8 um less wire and 2 fewer vias in the
+release build. The DRC seeds and the picture above come from the
+`471dee6` run's GDS and database.
 
 ## Targets and results
 
@@ -46,7 +48,7 @@ bars, and this README names it once that run has passed.
 | SLVT share | at most 25% of cells | 18.82% of the routed cells | `scripts/vt_share.tcl` on the final database |
 | Static IR drop at SS | 3% per rail | 1.52% (9.6 mV, VSS), fed at the modelled M8 crossings | sign-off ir (`runs/ir_corners.rst`) |
 | Static IR drop at FF | 3% per rail | 1.56% (12.0 mV, VSS) | sign-off ir with `-D power_corner=FF` |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the stock rules on 238 of 408 windows over five seeds; LVS trace clean; 0 router violations | sign-off drc (five seeds, `runs/drc_seeds.rst`), lvs, routing |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the stock rules on 82 windows in the release run, and on 238 of 408 windows over five seeds on the `471dee6` build; LVS trace clean; 0 router violations | sign-off drc (five seeds, `runs/drc_seeds.rst`), lvs, routing |
 | Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1); 0.810 in the workload at two lanes | sign-off bench; `scripts/two_lane_bench.sh` |
 | Lane conflicts at `LANES` = 2 | the prefix rule, model's counts | 11 of 11 runs, 16,364 conflicting groups checked | `scripts/two_lane_bench.sh` (own checks, CI) |
 | Outline | at most 38,477 um² (frozen at 46% utilization) | 38,476.2 um² (232.092 x 165.78 um) | sign-off goals, placement |
@@ -85,10 +87,10 @@ the hold stage as stages of their own, the routed database, final netlist
 and SPEF in `build/latur_sc/final.*`, power and IR at SS and FF, the
 hand-off views and set with the gather network note (`make views`,
 `make handoff`; integration notes, section "Hand-off"), and every sign-off
-check, in one whole run of a fresh clone that passed.
+check, in the release run of a fresh clone with the release bars, which
+passed.
 
-Open: release 1.0, whose run with the release bars has not been made. No
-item stands in `signoff/pending`: the locked planned size of 100,000 cells
+Open: nothing. No item stands in `signoff/pending`: the locked planned size of 100,000 cells
 stands against the requirements' about 50,000, which the specification
 corrects in its section Lane count, and no check fails under it.
 
