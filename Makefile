@@ -157,35 +157,39 @@ HANDOFF := $(OUT)/handoff
 SIGNOFF_RUN := $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_FF_RUN := $(BUILD)/signoff/$(DESIGN)_FF
 
-handoff: $(VIEW_FILES) $(OUT)/final.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/reports
-	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(OUT)/final.odb $(HANDOFF)/$(DESIGN).odb
-	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN).v
-	cp $(OUT)/final.spef $(HANDOFF)/$(DESIGN).spef
-	cp $(VIEW_FILES) $(HANDOFF)/
-	cp constraints/latur_sc_func.sdc constraints/latur_sc_shift.sdc $(HANDOFF)/
+define gather_handoff
+	rm -rf $(1)/handoff
+	mkdir -p $(1)/handoff/reports
+	cp $(1)/final.gds $(1)/handoff/$(DESIGN).gds
+	cp $(1)/final.odb $(1)/handoff/$(DESIGN).odb
+	cp $(1)/final.v $(1)/handoff/$(DESIGN).v
+	cp $(1)/final.spef $(1)/handoff/$(DESIGN).spef
+	cp $(2) $(1)/handoff/
+	cp constraints/latur_sc_func.sdc constraints/latur_sc_shift.sdc $(1)/handoff/
 	for mode in func shift; do \
 		for corner in SS FF; do \
 			for report in setup hold; do \
-				cp $(SIGNOFF_RUN)/timing/$$mode/$$corner/$$report.rpt $(HANDOFF)/reports/$${mode}_$${corner}_$$report.rpt; \
+				cp $(3)/timing/$$mode/$$corner/$$report.rpt $(1)/handoff/reports/$${mode}_$${corner}_$$report.rpt; \
 			done; \
-			cp $(SIGNOFF_RUN)/timing/$$mode/$$corner/effective.sdc $(HANDOFF)/reports/$${mode}_$${corner}_resolved.sdc; \
+			cp $(3)/timing/$$mode/$$corner/effective.sdc $(1)/handoff/reports/$${mode}_$${corner}_resolved.sdc; \
 		done; \
 	done
-	cp $(SIGNOFF_RUN)/power/power.log $(HANDOFF)/reports/power_SS.log
-	cp $(SIGNOFF_FF_RUN)/power/power.log $(HANDOFF)/reports/power_FF.log
+	cp $(3)/power/power.log $(1)/handoff/reports/power_SS.log
+	cp $(4)/power/power.log $(1)/handoff/reports/power_FF.log
 	for net in VDD VSS; do \
-		cp $(SIGNOFF_RUN)/ir/$$net.log $(HANDOFF)/reports/ir_SS_$$net.log; \
-		cp $(SIGNOFF_FF_RUN)/ir/$$net.log $(HANDOFF)/reports/ir_FF_$$net.log; \
+		cp $(3)/ir/$$net.log $(1)/handoff/reports/ir_SS_$$net.log; \
+		cp $(4)/ir/$$net.log $(1)/handoff/reports/ir_FF_$$net.log; \
 	done
-	cp $(SIGNOFF_RUN)/report.json $(HANDOFF)/reports/signoff_report.json
-	cp $(SIGNOFF_FF_RUN)/report.json $(HANDOFF)/reports/signoff_FF_power_report.json
-	scripts/gather_note.py $(OUT)/final.def $(HANDOFF)/gather_note.txt --lef-dir $(PLATFORM_DIR)/lef 2>&1 \
-		| tee $(OUT)/logs/gather_note.log
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha1sum > MANIFEST
-	echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
+	cp $(3)/report.json $(1)/handoff/reports/signoff_report.json
+	cp $(4)/report.json $(1)/handoff/reports/signoff_FF_power_report.json
+	scripts/gather_note.py $(1)/final.def $(1)/handoff/gather_note.txt --lef-dir $(PLATFORM_DIR)/lef 2>&1 \
+		| tee $(1)/logs/gather_note.log
+	cd $(1)/handoff && find . -type f ! -name MANIFEST | sort | xargs sha1sum > MANIFEST
+	echo "handoff: $$(wc -l < $(1)/handoff/MANIFEST) files in $(1)/handoff"
+endef
+
+handoff: $(VIEW_FILES) $(OUT)/final.gds
+	$(call gather_handoff,$(OUT),$(VIEW_FILES),$(SIGNOFF_RUN),$(SIGNOFF_FF_RUN))
 
 # Picture of the placed design
 picture: $(OUT)/placed.png
@@ -211,23 +215,125 @@ check-fault: $(OUT)/3_place.odb
 own-checks: $(OUT)/3_place.odb
 	scripts/own_checks.sh
 
-# Sign-off: every stage to GDS and the views, the signoff command on every mode and corner, its power and IR checks
-# again at FF, the own checks, then the hand-off set. Every part runs even when an earlier one fails, and the target
-# fails if any does. SIGNOFF_ARGS=--record renews the run record, and SIGNOFF_ARGS=--release applies the release bars.
+# Release 1.1: the background value, as a functional ECO on the routed release 1.0 database. The RTL, model and bench
+# patches go onto a copy under $(BG)/src, the patched RTL is synthesized with the release's settings, cones.py plans
+# the new cells against the routed database, and background.tcl places and routes them before the release's own hold
+# and fill stages run on the result. The release's sources and stages are left as they are.
+BG        := $(BUILD)/background
+BG_SRC    := $(BG)/src
+BG_ORFS   := $(abspath $(BG))/orfs
+BG_PATCHES := eco/background/rtl.patch eco/background/verification.patch
+BG_STAGE_ENV := FLOW_OUT=$(BG) FLOW_THREADS=$(NUM_CORES) BASE_OUT=$(OUT)
+
+$(eval $(call content_stamp,background_sources,$(RTL_FILES) $(wildcard $(PROJECT)/model/*.py) \
+	$(wildcard $(PROJECT)/tb/*.sv) $(BG_PATCHES)))
+$(eval $(call content_stamp,background_synth,flow/config.mk $(FUNC_SDC)))
+$(eval $(call content_stamp,background_plan,eco/background/cones.py eco/background/dump_netlist.tcl flow/setup.tcl))
+$(eval $(call content_stamp,background_route,eco/background/background.tcl flow/setup.tcl flow/eco_common.tcl \
+	$(FUNC_SDC)))
+
+.PHONY: background background-sources background-views background-handoff
+background: $(BG)/final.gds
+background-sources: $(BG_SRC)/patched
+
+$(BG_SRC)/patched: $(STAMPS)/background_sources.sha1
+	rm -rf $(BG_SRC)
+	mkdir -p $(BG_SRC)
+	cp -r rtl model tb $(BG_SRC)/
+	for patch in $(BG_PATCHES); do patch -d $(BG_SRC) -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+# Synthesis of the patched RTL with the release's settings
+$(BG)/synth.v: $(BG_SRC)/patched $(STAMPS)/background_synth.sha1
+	rm -rf $(BG_ORFS)
+	mkdir -p $(BG)/logs $(BG)/reports
+	$(ORFS) WORK_HOME=$(BG_ORFS) RTL_FILES="$$(ls $(abspath $(BG_SRC))/rtl/*.sv | tr '\n' ' ')" synth
+	cp $(BG_ORFS)/results/asap7/$(DESIGN)/base/1_2_yosys.v $@
+	cp $(BG_ORFS)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(BG)/reports/synth_stat.txt
+
+# Plan of the new cells: the release netlist, the patched netlist and the routed database, dumped alike
+$(BG)/edits.json: $(OUT)/synth.v $(BG)/synth.v $(OUT)/5_4_hold.odb $(STAMPS)/background_plan.sha1
+	DUMP_NETLIST=$(OUT)/synth.v DUMP_FILE=$(BG)/release.dump $(BG_STAGE_ENV) $(OPENROAD) eco/background/dump_netlist.tcl \
+		2>&1 | tee $(BG)/logs/6_0_dump_release.log
+	DUMP_NETLIST=$(BG)/synth.v DUMP_FILE=$(BG)/patched.dump $(BG_STAGE_ENV) $(OPENROAD) eco/background/dump_netlist.tcl \
+		2>&1 | tee $(BG)/logs/6_0_dump_patched.log
+	DUMP_DB=$(OUT)/5_4_hold.odb DUMP_FILE=$(BG)/database.dump $(BG_STAGE_ENV) $(OPENROAD) eco/background/dump_netlist.tcl \
+		2>&1 | tee $(BG)/logs/6_0_dump_database.log
+	eco/background/cones.py $(BG)/release.dump $(BG)/patched.dump $(BG)/database.dump $@ \
+		--lib-dir $(PLATFORM_DIR)/lib/NLDM 2>&1 | tee $(BG)/logs/6_0_cones.log
+
+# New cells placed and routed in the release's routed database, then the release's hold and fill stages
+$(BG)/5_3_eco.odb: $(BG)/edits.json $(OUT)/5_4_hold.odb $(STAMPS)/background_route.sha1
+	$(BG_STAGE_ENV) $(OPENROAD) eco/background/background.tcl 2>&1 | tee $(BG)/logs/6_2_background.log
+
+$(BG)/5_4_hold.odb: $(BG)/5_3_eco.odb $(STAMPS)/hold.sha1
+	$(BG_STAGE_ENV) $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BG)/logs/5_4_hold.log
+
+$(BG)/5_route.odb: $(BG)/5_4_hold.odb $(STAMPS)/fill.sha1
+	$(BG_STAGE_ENV) $(OPENROAD) flow/fill.tcl 2>&1 | tee $(BG)/logs/5_fill.log
+
+$(BG)/final.odb: $(BG)/5_route.odb
+	cp $(BG)/5_route.odb $@
+	cp $(BG)/5_route.def $(BG)/final.def
+	cp $(BG)/5_route.v $(BG)/final.v
+	cp $(BG)/5_4_hold.spef $(BG)/final.spef
+
+$(BG)/klayout.lyt:
+	mkdir -p $(BG)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(LEF_FILES) --reference-dir $(abspath $(BG))
+
+$(BG)/final.gds: $(BG)/final.odb $(BG)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BG))/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(abspath $@) \
+		-rd tech_file=$(abspath $(BG))/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BG)/logs/6_gds.log
+
+BG_VIEWS := $(BG)/views
+BG_VIEW_FILES := $(BG_VIEWS)/$(DESIGN).lef $(BG_VIEWS)/$(DESIGN)_ss.lib $(BG_VIEWS)/$(DESIGN)_ff.lib
+background-views: $(BG_VIEW_FILES)
+
+$(BG_VIEWS)/$(DESIGN).lef: $(BG)/final.odb $(STAMPS)/views.sha1
+	VIEW=lef $(BG_STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BG)/logs/7_views_lef.log
+
+$(BG_VIEWS)/$(DESIGN)_%.lib: $(BG)/final.odb $(STAMPS)/views.sha1
+	VIEW=$$(echo $* | tr a-z A-Z) $(BG_STAGE_ENV) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BG)/logs/7_views_$*.log
+
+# Hand-off set of release 1.1, gathered as that of release 1.0 from the ECO's database and its sign-off runs
+BG_SIGNOFF_RUN := $(BUILD)/signoff/$(DESIGN)_background
+BG_SIGNOFF_FF_RUN := $(BUILD)/signoff/$(DESIGN)_background_FF
+background-handoff: $(BG_VIEW_FILES) $(BG)/final.gds
+	$(call gather_handoff,$(BG),$(BG_VIEW_FILES),$(BG_SIGNOFF_RUN),$(BG_SIGNOFF_FF_RUN))
+
+# Sign-off of both releases: every stage of release 1.0 to GDS and the views, the ECO of release 1.1 on that database,
+# the signoff command on each configuration, their power and IR checks again at FF, the own checks on both databases,
+# then both hand-off sets. Every part runs even when an earlier one fails, and the target fails if any does.
+# SIGNOFF_ARGS=--record renews the run record, and SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
-signoff: $(OUT)/final.gds $(VIEW_FILES)
+BG_CHECK_ENV := OWN_CHECKS_OUT=$(BG) FOUR_STATE_RTL=$(BG_SRC)/rtl TWO_LANE_DESIGN=eco/background/design.json \
+	TWO_LANE_BENCH=$(BG_SRC)/tb/latur_sc_tb.sv TWO_LANE_WORK=$(BG)/two_lanes
+signoff: $(OUT)/final.gds $(VIEW_FILES) $(BG)/final.gds $(BG_VIEW_FILES)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/$(DESIGN).toml --only power,ir -D power_corner=FF -j $(NUM_CORES) --out $(SIGNOFF_FF_RUN) || status=1; \
 	scripts/own_checks.sh || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run signoff/$(DESIGN)_background.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_background.toml --only power,ir -D power_corner=FF -j $(NUM_CORES) \
+		--out $(BG_SIGNOFF_FF_RUN) || status=1; \
+	$(BG_CHECK_ENV) scripts/own_checks.sh || status=1; \
+	$(MAKE) --no-print-directory background-handoff || status=1; \
 	exit $$status
 
 # Continuous integration
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_BACKGROUND_CHECKS ?= design,bench,coverage,mutants
 ci:
 	@echo "ci: sign-off checks $(CI_CHECKS)"
 	signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	@echo "ci: release 1.1 sources and their checks $(CI_BACKGROUND_CHECKS)"
+	$(MAKE) background-sources
+	signoff run signoff/$(DESIGN)_background.toml --only $(CI_BACKGROUND_CHECKS)
 	@echo "ci: flow through placement"
 	$(MAKE) place
 	@echo "ci: early sign-off on the placed database"

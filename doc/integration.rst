@@ -120,8 +120,11 @@ the chip add. The limit is therefore shared between the levels.
      - 1% per rail
    * - Chip M8 strap pitch, ``m8_strap_pitch_um``
      - 21.6 um, assumed until the chip floorplan gives it
-   * - Power of each SRAM macro, assumed
+   * - Power of each SRAM macro, assumed by the specification
      - 5 mW (40 mW for the eight macros)
+   * - Power of each SRAM macro, as the analysis carries it
+     - 8.16 mW, the assumed 5 mW on top of 3.16 mW from the macro's typical
+       Liberty view over the workload (65.3 mW for the eight)
 
 The block's IR analysis feeds each rail only at the crossings of its M7 pins
 with M8 straps at the pitch ``m8_strap_pitch_um``, 7 straps across the core,
@@ -134,7 +137,10 @@ Fed so, the block's own drop in the sign-off run of the fresh rebuild of
 commit ``471dee6`` was 1.52% (9.6 mV, on VSS) at SS and 1.56% (12.0 mV, on
 VSS) at FF, over the workload's traffic, within the block's 2% share. The
 worst points at both corners are clock buffers beside the macro block's edges
-(``runs/ir_corners.rst``).
+(``runs/ir_corners.rst``). Because the analysis adds the assumed 5 mW a
+macro to the macros' own Liberty power, each macro draws 8.16 mW in it, and
+these drops are an upper bound on the specification's assumption of 5 mW a
+macro.
 
 Routing layers
 ==============

@@ -226,6 +226,21 @@ Configuration packet.
    * - ``beam_count``, ``elev_count``, ``range_count``
      - 8 each
      - NB, NE and NR
+   * - ``background``
+     - 8
+     - BG, the value of every pixel outside the volume, 0 after reset
+
+Release 1.0 ignores BG (bits [79:72] of beat 1, reserved there) and gives 0
+for every pixel outside the volume. The ``background`` register is loaded
+from beat 1 under the same condition as origin, NB, BS and BO, that is, only
+by a FULL packet whose header was accepted after the header hold. A FULL
+packet that is discarded at once, for example while a tile is awaited, never
+loads it. A FULL packet that fails later, on a wrong tag or a misplaced
+``s_axis_tlast``, may have loaded it, but then no plane is valid and no job
+runs until the next FULL packet loads it again. Unlike the other geometry
+registers, ``background`` is reset to 0. Because no job runs after reset
+before a FULL packet has loaded the value again, the reset value never
+reaches a pixel, and only a look at the register can show it.
 
 Every configuration packet that is not discarded adds one job record with the
 header's C0, R0, W, H, reuse, and TB and TE (or those of the reused tile). A
@@ -311,6 +326,17 @@ on the timing of either stream. Only the cycle in which a pixel leaves does.
    * - a FULL packet while earlier jobs run
      - Its header waits until every earlier job has issued its last group and
        the walker and mappers are empty. Earlier jobs use the old plane.
+   * - a FULL packet with a new BG while pixels of the old plane are in the
+       issue registers, the gather network, the interpolators or the pixel
+       queue
+     - Those pixels keep the old plane's BG. The new value reaches only the
+       groups that issue after the packet, which all belong to its jobs.
+   * - a FULL packet with a new BG while the output stream is held
+     - As above. The pixel queue holds finished pixels, so the held pixels
+       keep their values.
+   * - a FULL packet with a new BG while a tile is awaited
+     - The packet is discarded at once and ``background`` keeps the value of
+       the plane whose job awaits the tile.
    * - a configuration packet while the job queue is full
      - It waits until a job record leaves the queue.
 
@@ -355,6 +381,9 @@ state that reset leaves.
    * - job partly sent on ``m_axis`` when reset starts
      - It is cut off without ``m_axis_tlast``. Its remaining pixels never
        leave.
+   * - FULL packet accepted in the first cycles after reset
+     - Its BG applies to its own jobs. Pixels outside the volume of any job
+       before it would have taken 0, but reset leaves no such job.
    * - input beat offered in the first cycle after ``rst_n`` rises
      - ``s_axis_tready`` rises within 4 cycles after ``rst_n`` rises, and
        the beat is then accepted as the first beat of a packet.

@@ -91,7 +91,7 @@ Pipeline
      - address stage
      - 1
      - corner banks and words, read reuse, conflicts, forced writes,
-       credits, stall, bank address registers
+       credits, stall, bank address registers, background value
    * - G
      - gather network
      - 4
@@ -224,17 +224,19 @@ A job with reuse set takes TB and TE from the tile it reuses, and the header's
 TB and TE are ignored.
 
 Beats 1 to 3 of a FULL packet carry the plane. Each starts with its own tag
-in bits [127:120], and bits [79:72] are reserved.
+in bits [127:120]. Bits [79:72] of beat 1 carry the background value BG, and
+those of beats 2 and 3 are reserved.
 
 .. list-table:: FULL packet, beats 1 to 3
    :header-rows: 1
-   :widths: 10 10 14 16 16 11 11 12
+   :widths: 8 10 10 13 13 10 12 12 12
 
    * - Beat
      - [127:120]
      - [119:112]
      - [111:96]
      - [95:80]
+     - [79:72]
      - [71:48]
      - [47:24]
      - [23:0]
@@ -243,6 +245,7 @@ in bits [127:120], and bits [79:72] are reserved.
      - NB
      - BS
      - BO
+     - BG
      - origin z
      - origin y
      - origin x
@@ -251,6 +254,7 @@ in bits [127:120], and bits [79:72] are reserved.
      - NE
      - ES
      - EO
+     - reserved
      - U z
      - U y
      - U x
@@ -259,6 +263,7 @@ in bits [127:120], and bits [79:72] are reserved.
      - NR
      - RS
      - RO
+     - reserved
      - V z
      - V y
      - V x
@@ -286,6 +291,14 @@ in bits [127:120], and bits [79:72] are reserved.
    * - BO, EO, RO
      - s9.6
      - index offsets, added after scaling
+   * - BG
+     - 8-bit unsigned
+     - background value, the output of every pixel of the plane that lies
+       outside the volume
+
+BG was a reserved field in release 1.0, which ignores it and gives 0 for
+every pixel outside the volume. A stream whose BG fields are all 0 gives the
+same output on both releases.
 
 Tile packet
 -----------
@@ -358,6 +371,16 @@ A FULL packet changes the geometry registers that every lane uses, so its
 header beat is also held until every earlier job has issued its last group at
 stage A and the walker and mappers hold no pixel. The first job of a plane
 therefore starts after a short gap.
+
+Pixels of earlier jobs may still be in the address stage's issue registers,
+the gather network, the interpolators or the pixel queue when the FULL packet
+is accepted. The background register is loaded only by beat 1 of a FULL
+packet whose header passed this hold, so no group of an earlier job is then
+at or before stage A. An issue register takes the background value in every
+cycle, and the gather network carries it beside the groups to the corner
+registers, where a pixel outside the volume gets the value and a pixel inside
+the volume but outside the tile gets 0. A FULL packet therefore never changes
+a pixel of an earlier plane, however long the output stream is held.
 
 Tiles and halves
 ----------------
@@ -521,6 +544,11 @@ A pixel inside the volume is in the job's tile when 0 <= b - TB <= 6 and
 0 <= e - TE <= 6. The range is always in the tile, because every tile holds
 the whole range line.
 
+The outputs of the pixels that read no bank are given below. Such a pixel
+takes the background value BG of its job's plane when it lies outside the
+volume, whether or not the job's tile is in error, and 0 when it lies inside
+the volume but outside the tile.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 15 20 30
@@ -534,7 +562,7 @@ the whole range line.
      - its corners
      - unchanged
    * - outside the volume
-     - 0
+     - BG of the job's plane
      - none
      - unchanged
    * - inside the volume, not in the tile
@@ -782,6 +810,9 @@ during reset. After reset the block is in this state:
      - State
    * - plane
      - none valid
+   * - background value
+     - 0, which no pixel shows, because a FULL packet loads the value again
+       before any job runs
    * - tile
      - none valid, the next tile goes into half 0
    * - halves
@@ -816,6 +847,39 @@ Every lane (its mapper and interpolator) and the tile loader sit behind an
 integrated clock gate ``ICGx1_ASAP7_75t_R`` in the wrapper
 ``latur_sc_clock_gate``. Its test enable is ``scan_en``, and its enable is
 forced on during reset.
+
+The background value adds the registers below. None of them is behind a
+clock gate, and each is a scan flop on one of the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Register
+     - Bits
+     - Loaded
+     - Reset
+   * - ``background``, configuration decoder
+     - 8
+     - from beat 1 of an accepted FULL packet
+     - to 0
+   * - ``issue_background``, address stage
+     - 8
+     - every cycle, at edge 0
+     - none
+   * - ``read_background``, ``bank_background``, ``steer_background``,
+       gather network
+     - 8 each
+     - every cycle, at edges 1, 2 and 3
+     - none
+   * - outside flag of each lane, in the skid, group and issue registers of
+       the address stage and in the gather network's lane registers
+     - 1 each
+     - with the lane's other fields
+     - none
+
+The corner registers keep their place. Each takes the bank byte of a pixel in
+its tile, BG for a pixel outside the volume and 0 otherwise.
 
 Full scan uses SDFH flip-flops. Their output is inverted, so the chains
 invert. The flow stitches them by location into eight balanced chains from

@@ -46,8 +46,19 @@ Runs
 
 Both rails stay under the 3% limit at both corners, and under the block's 2%
 share of it (integration notes, section Power). The leakage at SS is 2.46 mW
-against 1.24 mW at the typical corner, and the macros' assumed 65.3 mW is most
-of the power at every corner, so power and drop are estimates.
+against 1.24 mW at the typical corner.
+
+The macros carry 65.3 mW at both corners, most of the power. The sign-off
+power check takes each ``fakeram_256x64`` at its Liberty power over the
+workload, 3.16 mW (3.03 mW internal, 0.13 mW leakage, from the macro's one
+typical view at every corner), and adds the specification's 5 mW a macro on
+top (``macro_mw`` of the locked limits). Each macro therefore draws 8.16 mW
+in the analysis, 40 mW assumed and 25.3 mW from Liberty for the eight. The
+specification assumes 5 mW a macro, so the analysis carries 25.3 mW more than
+that assumption, and the drops above are an upper bound on it. With 5 mW a
+macro the drop would be lower, most of all next to the macro block, where the
+worst points lie. The macro figures rest on a typical-only model, so power
+and drop are estimates.
 
 Where the drop is worst
 =======================

@@ -55,6 +55,7 @@ def window_square(path, xs, ys):
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs, each as SEED=FOLDER")
+parser.add_argument("--undrawn", action="store_true", help="list each window that no run drew")
 args = parser.parse_args()
 
 # Lay the die's grid of windows
@@ -78,3 +79,10 @@ for run in args.runs:
     drawn |= squares
     print(f"drc windows: seed {seed}: {len(files)} windows, {new} not drawn before, {len(drawn)} in all")
 print(f"drc windows: {len(drawn)} of {columns * lines} windows drawn, {columns * lines - len(drawn)} undrawn")
+
+# List the undrawn windows
+if args.undrawn:
+    for j in range(lines):
+        for i in range(columns):
+            if (i, j) not in drawn:
+                print(f"drc windows: undrawn column {i} row {j}, x {xs[i]:.3f} to {xs[i + 1]:.3f} um, y {ys[j]:.3f} to {ys[j + 1]:.3f} um")

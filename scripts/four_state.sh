@@ -18,8 +18,9 @@ for tool in iverilog vvp; do
 done
 [ -f "tests/cases/$case_name.in.hex" ] || fail "no case tests/cases/$case_name.in.hex"
 [ -f "tests/cases/$case_name.out.hex" ] || fail "no case tests/cases/$case_name.out.hex"
-rtl=$(ls rtl/*.sv 2> /dev/null)
-[ -n "$rtl" ] || fail "no RTL under rtl/"
+rtl_dir=${FOUR_STATE_RTL:-rtl}
+rtl=$(ls $rtl_dir/*.sv 2> /dev/null)
+[ -n "$rtl" ] || fail "no RTL under $rtl_dir/"
 models=$(ls sim/*.v 2> /dev/null)
 [ -n "$models" ] || fail "no simulation models under sim/"
 

@@ -4,16 +4,18 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Pick the database, the final one when it exists
+# Pick the build, the release's unless OWN_CHECKS_OUT names the ECO's, and its final database when it exists
+out=${OWN_CHECKS_OUT:-build/latur_sc}
 database=${1:-}
 if [ -z "$database" ]; then
-    if [ -f build/latur_sc/final.odb ]; then
-        database=build/latur_sc/final.odb
+    if [ -f $out/final.odb ]; then
+        database=$out/final.odb
     else
-        database=build/latur_sc/3_place.odb
+        database=$out/3_place.odb
     fi
 fi
-logs=${CHECK_LOGS:-build/latur_sc/checks}
+logs=${CHECK_LOGS:-$out/checks}
+export SCAN_OUT=$out FOUR_STATE_WORK=$logs/four_state
 mkdir -p "$logs"
 openroad_run="openroad -no_init -no_splash -exit"
 
@@ -54,7 +56,7 @@ run_check vt_share "VT SHARE" env VT_DATABASE="$database" $openroad_run scripts/
 if [ $# -ge 1 ]; then
     run_check views "VIEWS" scripts/check_views.py views
 else
-    run_check views "VIEWS" scripts/check_views.py build/latur_sc/views
+    run_check views "VIEWS" scripts/check_views.py $out/views
 fi
 
 echo "checks: $passed passed, $failed failed"

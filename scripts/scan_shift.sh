@@ -11,18 +11,19 @@ fail() {
 }
 
 threads=${CHECK_THREADS:-3}
-work=${SCAN_WORK:-build/latur_sc/checks/scan_shift}
+out=${SCAN_OUT:-build/latur_sc}
+work=${SCAN_WORK:-$out/checks/scan_shift}
 
 # Pick the database and netlist
 # Without an argument, take the final database with its final.v, or else the placed database and a netlist written from it.
 netlist=""
 if [ $# -ge 1 ]; then
     database=$1
-elif [ -f build/latur_sc/final.odb ]; then
-    database=build/latur_sc/final.odb
-    [ -f build/latur_sc/final.v ] && netlist=build/latur_sc/final.v
+elif [ -f $out/final.odb ]; then
+    database=$out/final.odb
+    [ -f $out/final.v ] && netlist=$out/final.v
 else
-    database=build/latur_sc/3_place.odb
+    database=$out/3_place.odb
 fi
 [ -f "$database" ] || fail "no database $database"
 for tool in openroad yosys verilator; do

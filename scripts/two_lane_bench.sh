@@ -4,7 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=build/two_lanes
+work=${TWO_LANE_WORK:-build/two_lanes}
+design=${TWO_LANE_DESIGN:-design.json}
+bench=${TWO_LANE_BENCH:-tb/latur_sc_tb.sv}
 runs_file=tests/cases/two_lane_runs.txt
 build_seconds=${TWO_LANE_BUILD_SECONDS:-300}
 run_seconds=${TWO_LANE_RUN_SECONDS:-60}
@@ -20,21 +22,21 @@ fail() {
 for tool in verilator python3 timeout make; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
-[ -f design.json ] || fail "no design.json"
+[ -f "$design" ] || fail "no $design"
 [ -f "$runs_file" ] || fail "no run list $runs_file, run python3 model/gen_two_lane_cases.py"
-for file in tb/latur_sc_tb.sv tests/two_lane/latur_sc_two_lane_tb.sv; do
+for file in "$bench" tests/two_lane/latur_sc_two_lane_tb.sv; do
     [ -f "$file" ] || fail "no bench file $file"
 done
-mapfile -t sources < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]') \
-    || fail "cannot read the RTL file list from design.json"
-[ ${#sources[@]} -gt 0 ] || fail "design.json lists no RTL files"
+mapfile -t sources < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$design") \
+    || fail "cannot read the RTL file list from $design"
+[ ${#sources[@]} -gt 0 ] || fail "$design lists no RTL files"
 for file in "${sources[@]}"; do
     [ -f "$file" ] || fail "no RTL file $file"
 done
 models=(sim/*.v)
 [ -f "${models[0]}" ] || fail "no simulation models under sim/"
-period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-    || fail "cannot read the clock period from design.json"
+period_ns=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") \
+    || fail "cannot read the clock period from $design"
 
 # Read the run list
 names=()
@@ -58,9 +60,9 @@ echo "two lane bench: work folder $work, runs from $runs_file"
 # Pass LANES to the DUT in a copy of the testbench
 # The sign-off bench may not override a design parameter, so only this copy does.
 instance='latur_sc #(.LANES(LANES)) dut ('
-sed "s/^  latur_sc dut (\$/  $instance/" tb/latur_sc_tb.sv > "$work/latur_sc_tb.sv"
+sed "s/^  latur_sc dut (\$/  $instance/" "$bench" > "$work/latur_sc_tb.sv"
 [ "$(grep -c -F "$instance" "$work/latur_sc_tb.sv")" -eq 1 ] \
-    || fail "cannot find the single DUT instance 'latur_sc dut (' in tb/latur_sc_tb.sv"
+    || fail "cannot find the single DUT instance 'latur_sc dut (' in $bench"
 
 # Build the RTL at two lanes
 # Build with --assert, because without it Verilator ignores the RTL's skid, credit and gather assertions.

@@ -1,0 +1,206 @@
+# Background ECO on the release layout
+
+source flow/setup.tcl
+source flow/eco_common.tcl
+package require json
+
+# Load the release's routed design, before fill, at both corners
+define_corners slow fast
+read_corner_libraries SS slow
+read_corner_libraries FF fast
+read_db $::env(BASE_OUT)/5_4_hold.odb
+bar_cells
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Read the edit list that cones.py wrote
+set handle [open $out/edits.json]
+set plan [json::json2dict [read $handle]]
+close $handle
+utl::info FLW 300 "Edit list: [dict get $plan summary]."
+
+# Guide every net as the route stage did, then open an incremental round for the edits
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -verbose
+global_route -start_incremental
+
+# Create the new nets
+foreach name [dict get $plan nets] {
+    if {[$block findNet $name] ne "NULL"} {
+        utl::error FLW 301 "Net $name exists already."
+    }
+    odb::dbNet_create $block $name
+}
+
+# Find a net of the edit list, new or kept
+proc plan_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        utl::error FLW 302 "The edit list names net $name, which the design lacks."
+    }
+    return $net
+}
+
+# Create the new cells at their planned places
+set added {}
+foreach item [dict get $plan instances] {
+    set name [dict get $item name]
+    set master [$db findMaster [dict get $item master]]
+    if {$master eq "NULL"} {
+        utl::error FLW 303 "No cell [dict get $item master] for $name."
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        utl::error FLW 304 "Instance $name exists already."
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [dict get $item x] [dict get $item y]
+    $inst setPlacementStatus PLACED
+    dict for {pin net} [dict get $item pins] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            utl::error FLW 305 "Cell [dict get $item master] has no pin $pin."
+        }
+        $iterm connect [plan_net $net]
+    }
+    lappend added $name
+}
+
+# Move the changed register inputs and the scan inputs of the chain successors
+set moved_nets {}
+foreach edit [dict get $plan edits] {
+    set inst [$block findInst [dict get $edit instance]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 306 "The edit list names instance [dict get $edit instance], which the design lacks."
+    }
+    set iterm [$inst findITerm [dict get $edit pin]]
+    set old_net [$iterm getNet]
+    if {$old_net ne "NULL"} {
+        lappend moved_nets [$old_net getName]
+    }
+    $iterm disconnect
+    $iterm connect [plan_net [dict get $edit net]]
+}
+global_connect
+utl::info FLW 307 "Added [llength $added] cells and moved [llength [dict get $plan edits]] pins."
+
+# Remove cells that the edits left without a load, until none is left
+set removed {}
+while 1 {
+    set dead {}
+    foreach name [lsort -unique $moved_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads || [llength [$net getBTerms]]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && ![[$inst getMaster] isSequential]} {
+                lappend dead $inst
+            }
+        }
+    }
+    if {![llength $dead]} {
+        break
+    }
+    set moved_nets {}
+    foreach inst [lsort -unique $dead] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend moved_nets [$net getName]
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+}
+utl::info FLW 308 "Removed [llength $removed] cells without a load: $removed."
+
+# Legalise the new cells alone: every other cell is locked where it stands
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Report how far the legaliser moved each new cell from its planned place
+set worst 0
+foreach item [dict get $plan instances] {
+    lassign [[$block findInst [dict get $item name]] getLocation] x y
+    set distance [expr {(abs($x - [dict get $item x]) + abs($y - [dict get $item y])) / 1000.0}]
+    if {$distance > $worst} {
+        set worst $distance
+    }
+}
+utl::info FLW 309 [format "New cells lie at most %.1f um from their planned places." $worst]
+
+# Route the changed nets globally, and take the wires off every net whose pins changed
+global_route -end_incremental -verbose
+set touched {}
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched [$net getName]
+        }
+    }
+}
+foreach edit [dict get $plan edits] {
+    lappend touched [dict get $edit net]
+}
+set touched [lsort -unique $touched]
+set cleared 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+utl::info FLW 310 "[llength $touched] nets touched, wires taken off $cleared of them."
+estimate_parasitics -global_routing
+report_stage 6_1_background_global_route
+write_db $out/6_1_background_global_route.odb
+
+# Route the touched nets in detail; the router keeps the wires of the other nets
+detailed_route -output_drc $out/reports/6_2_background_drc.rpt -save_guide_updates -verbose 1
+set report [open $out/reports/6_2_background_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+if {$markers} {
+    utl::error FLW 311 "The detailed router left $markers violations ($out/reports/6_2_background_drc.rpt)."
+}
+global_connect
+write_db $out/5_3_eco.odb
+
+# Extract the routed wires with the platform's rules, as the release's ECO stage does
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_3_eco.spef
+read_spef -corner slow $out/5_3_eco.spef
+read_spef -corner fast $out/5_3_eco.spef
+report_stage 6_2_background_routed
+utl::info FLW 312 [format "Background ECO: setup %.1f ps, hold %.1f ps." [sta::worst_slack -max] [sta::worst_slack -min]]
