@@ -247,6 +247,132 @@ Findings
      - ``case=edges`` with a volume of 48 beams
      - passes (sign-off bench, whole sign-off run of the fresh rebuild of commit ``471dee6``)
 
+Review of release 1.1
+=====================
+
+The background value of release 1.1 changes the architecture, so the changed
+specification and interface notes were reviewed in the same way, from the
+requirements and those two documents alone. The review worked the plane
+change in flight, reset in mid-traffic, the scan and clock gating of the new
+registers and the timing of the output path through the plan. Its findings
+are B1 to B9, and B10 came from writing the bench. The review also worked these cases and found no fault: a FULL
+packet with a new BG while the output stream is held, back-to-back FULL
+packets after a job with W = 0, a FULL packet with reuse set and no tile,
+malformed FULL packets after a good one, RECT jobs after a FULL packet, a
+FULL packet offered in the first cycle after reset, BG on an errored tile,
+padding bytes on a job's last beat, and the output path, whose registers and
+355 ps budget the change does not touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 7 27 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - B1
+     - The interface draft loaded ``background`` from beat 1 of every FULL
+       packet. A FULL packet that arrives while a tile is awaited is
+       discarded at once, so the job waiting for its tile would take the
+       discarded packet's BG for its outside pixels.
+     - serious
+     - ``background`` loads under the same condition as the other beat 1
+       fields, only in a FULL packet whose header passed the hold. The
+       configuration decoder loads it in its plane state, which a packet
+       discarded at once never reaches.
+     - BENCH_B1
+     - STATUS_B1
+   * - B2
+     - The Job queue section said that a pixel that reads no bank takes the
+       background value. A pixel inside the volume but outside its tile reads
+       no bank either, and must give 0.
+     - serious
+     - The sentence now names the two cases, and a flag of its own marks a
+       pixel outside the volume in every stage up to the corner registers.
+     - BENCH_B2
+     - STATUS_B2
+   * - B3
+     - The documents counted five new registers of 8 bits but named no
+       clock, gate, reset or chain for them, so neither the ECO nor the
+       checks could be held to a list.
+     - minor
+     - A table in section Clocks, scan and clock gating gives every new
+       register, its load, its reset and that none is behind a clock gate.
+     - ECO sign-off, ``frozen`` with the 46 new registers named, and the
+       scan shift simulation of the ECO's netlist
+     - STATUS_B3
+   * - B4
+     - No document described how the change is built into the release 1.0
+       layout: placement, clock leaves, chain positions and hold.
+     - minor
+     - The integration notes describe the ECO, and its run record gives the
+       cells, chains and figures.
+     - ECO sign-off configuration ``signoff/latur_sc_background.toml``
+     - STATUS_B4
+   * - B5
+     - The reset value of ``background`` is 0, but no job runs after reset
+       before a FULL packet loads it again, so no port can show it.
+     - minor
+     - The documents say so, and an assertion in the configuration decoder
+       checks the register in the cycle after every reset edge.
+     - ``background_reset_check`` in every bench run with a reset
+     - STATUS_B5
+   * - B6
+     - Loading the issue register only when a group issues would put it on
+       the same-cycle stall net, the design's critical control net.
+     - minor
+     - The issue register loads every cycle. That is safe because
+       ``background`` changes only when no group of an earlier plane is at
+       or before stage A.
+     - ECO setup at SS
+     - STATUS_B6
+   * - B7
+     - The path from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid``
+       had no stated budget, and the interface said that every input is
+       registered.
+     - minor
+     - The path was already timed with 330 ps of input delay on ``rst_n``
+       and the stream's 355 ps of output delay. The interface now states it
+       and names ``rst_n`` as the unregistered input.
+     - sign-off port budgets of both releases
+     - STATUS_B7
+   * - B8
+     - At two lanes, a last group that issues over two cycles might count as
+       issued when its first part issues, and its later lane would take the
+       new BG.
+     - minor
+     - No fix needed. A job ends when the lane that holds its last pixel
+       issues, and lanes issue as a prefix, so every lane of the group has
+       issued by then.
+     - two-lane bench (``scripts/two_lane_bench.sh``) on the patched RTL
+     - STATUS_B8
+   * - B10
+     - Found while the release 1.1 bench was written. Beat 1 of a FULL
+       packet reaches ``background`` at the earliest three edges after the
+       old plane's last group issues, so one register anywhere between
+       ``background`` and the corner registers gives the right output. A
+       gather network without its three background registers passes every
+       bench run, and no port can show their depth.
+     - minor
+     - None in the design. The three registers carry the value beside the
+       group, so that the rule does not rest on the number of cycles that
+       the header hold happens to leave. Their depth is listed as a
+       weakness that the bench cannot show.
+     - bench runs with a removed pipeline, which fail only when the path is
+       combinational (``case=...`` with ``then=background_flight``)
+     - listed
+   * - B9
+     - Wording: a FULL packet with reuse set and no tile is not discarded yet
+       adds no job, and the reset table listed a register that data
+       registers are said not to be.
+     - minor
+     - Wording fixed in the documents.
+     - none needed
+     - done
+
 The reviews also asked how the requirements' "coordinate order" of the pixels
 is meant. It is raster order within each job's rectangle, as the
 specification states.

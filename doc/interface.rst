@@ -104,9 +104,11 @@ Ports
      - south
      - job error flag, on the last beat of a job
 
-Every input is registered once before any logic. Every output comes straight
-from a register, except ``s_axis_tready`` and ``m_axis_tvalid``, which are
-their registers ANDed with ``rst_n``.
+Every input other than ``rst_n`` is registered once before any logic.
+Every output comes straight from a register, except ``s_axis_tready`` and
+``m_axis_tvalid``, which are their registers ANDed with ``rst_n``. That path
+from ``rst_n`` to both outputs is timed against the stream budgets, with 330
+ps of input delay on ``rst_n`` and 355 ps of output delay on the two ports.
 
 Pins
 ====

@@ -362,7 +362,8 @@ Job queue
 ---------
 
 Every accepted configuration packet that is not discarded adds one job record
-to a job queue of 32 entries. The queue is sized so that the rectangles of one
+to a job queue of 32 entries, except a FULL packet with reuse set while no
+tile is held, which loads the plane and adds no job. The queue is sized so that the rectangles of one
 tile, queued ahead of the next tile's configuration, cover the 513-cycle load
 of the next tile. While the queue is full, the next configuration packet is
 held with ``s_axis_tready`` low. Which beat of a FULL packet waits is free.
@@ -421,7 +422,8 @@ exactly, where c and r are the unsigned column and row numbers. The walker
 reaches it by addition alone and gives the same bits.
 
 A job ends when its last group issues at stage A, whether or not that group
-reads a bank. The last group of a job can be partial, and groups never span
+reads a bank. A last group that issues over several cycles ends the job when
+the lane that holds the job's last pixel issues, which is its last lane. The last group of a job can be partial, and groups never span
 two jobs. A job with W = 0 or H = 0 issues no group and ends as soon as it
 starts. Its tile, if it brings one, is still loaded and consumed.
 
@@ -828,7 +830,8 @@ during reset. After reset the block is in this state:
    * - output stream
      - at the start of a job
 
-SRAM contents and data registers are not reset. A job that was partly sent on
+SRAM contents and data registers are not reset, except the background value,
+which is reset to 0. A job that was partly sent on
 ``m_axis`` is cut off without ``m_axis_tlast``. The first beat accepted after
 reset is taken as the first beat of a packet. A job after reset needs a plane
 from a FULL packet and a tile brought by a configuration without reuse, both

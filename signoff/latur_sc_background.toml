@@ -71,3 +71,32 @@ power_corner = "SS"
 corner = "$power_corner"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Faults for the project's own checks on the ECO's database
+[[fault]]
+name = "background_scan_enable_cut"
+build = "env FAULT_DATABASE=build/background/final.odb openroad -no_init -no_splash -exit tests/faults/scan_enable_cut.tcl"
+command = "env SCAN_OUT=build/background scripts/scan_shift.sh build/background/final.odb"
+says = "scan shift bench: FAIL"
+needs = ["build/background/final.odb"]
+
+[[fault]]
+name = "background_gather_extra_stage"
+build = "env FAULT_DATABASE=build/background/final.odb openroad -no_init -no_splash -exit tests/faults/gather_extra_stage.tcl"
+command = "env GATHER_DATABASE=build/background/final.odb openroad -no_init -no_splash -exit scripts/gather_latency.tcl"
+says = "over the specification's limit of 4"
+needs = ["build/background/final.odb"]
+
+[[fault]]
+name = "background_vt_excess_slvt"
+build = "env FAULT_DATABASE=build/background/final.odb openroad -no_init -no_splash -exit tests/faults/vt_excess_slvt.tcl"
+command = "env VT_DATABASE=build/background/final.odb openroad -no_init -no_splash -exit scripts/vt_share.tcl"
+says = "over the specification's limit of 25%"
+needs = ["build/background/final.odb"]
+
+[[fault]]
+name = "background_views_both_corners"
+build = "env FLOW_OUT=build/background openroad -no_init -no_splash -exit tests/faults/views_both_corners.tcl"
+command = "scripts/check_views.py build/background/views"
+says = "is over 0.8 of SS"
+needs = ["build/background/final.odb", "build/background/final.spef"]

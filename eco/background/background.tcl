@@ -169,20 +169,23 @@ foreach edit [dict get $plan edits] {
     lappend touched [dict get $edit net]
 }
 set touched [lsort -unique $touched]
-set cleared 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-utl::info FLW 310 "[llength $touched] nets touched, wires taken off $cleared of them."
+utl::info FLW 310 "[llength $touched] nets touched by the edits."
 estimate_parasitics -global_routing
 report_stage 6_1_background_global_route
 write_db $out/6_1_background_global_route.odb
 
-# Route the touched nets in detail; the router keeps the wires of the other nets
+# Take the wires off every signal net and route them all again in their guides, as the release's ECO stage does.
+# Routing the touched nets alone among the kept wires stopped in the router's third pass with DRT-1231 on the scan
+# enable pin of u_address_stage.last_valid[4], a pin of a net that the edits had not touched, which the router had
+# ripped up to clear violations next to it. The guides of the untouched nets are the route stage's.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+utl::info FLW 313 "Wires taken off $cleared nets, to be routed again in their guides."
 detailed_route -output_drc $out/reports/6_2_background_drc.rpt -save_guide_updates -verbose 1
 set report [open $out/reports/6_2_background_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]

@@ -134,7 +134,7 @@ diff --git a/rtl/latur_sc_config_decoder.sv b/rtl/latur_sc_config_decoder.sv
  );
  
    localparam logic [7:0] TAG_FULL = 8'hC0;
-@@ -236,6 +237,15 @@ module latur_sc_config_decoder (
+@@ -236,6 +237,19 @@ module latur_sc_config_decoder (
      end
    end
  
@@ -146,6 +146,10 @@ diff --git a/rtl/latur_sc_config_decoder.sv b/rtl/latur_sc_config_decoder.sv
 +    else if (take && state == PACKET_PLANE && plane_beat == 2'd1)
 +      background <= beat_data[79:72];
 +  end
++
++  // No pixel shows the reset value, so check it here
++  background_reset_check: assert property (@(posedge clk)
++    $past(reset) |-> background == 8'd0);
 +
    // Load the plane registers beat by beat
    always_ff @(posedge clk) begin
