@@ -349,6 +349,14 @@ padding bytes on a job's last beat, and the output path, whose registers and
        issued by then.
      - two-lane bench (``scripts/two_lane_bench.sh``) on the patched RTL
      - STATUS_B8
+   * - B9
+     - Wording: a FULL packet with reuse set and no tile is not discarded yet
+       adds no job, and the reset table listed a register that data
+       registers are said not to be.
+     - minor
+     - Wording fixed in the documents.
+     - none needed
+     - done
    * - B10
      - Found while the release 1.1 bench was written. Beat 1 of a FULL
        packet reaches ``background`` at the earliest three edges after the
@@ -364,14 +372,6 @@ padding bytes on a job's last beat, and the output path, whose registers and
      - bench runs with a removed pipeline, which fail only when the path is
        combinational (``case=...`` with ``then=background_flight``)
      - listed
-   * - B9
-     - Wording: a FULL packet with reuse set and no tile is not discarded yet
-       adds no job, and the reset table listed a register that data
-       registers are said not to be.
-     - minor
-     - Wording fixed in the documents.
-     - none needed
-     - done
 
 The reviews also asked how the requirements' "coordinate order" of the pixels
 is meant. It is raster order within each job's rectangle, as the

@@ -610,8 +610,12 @@ def main():
         if not peers:
             fail(f"no register of the database shares the clock root {root} of {name}")
         peers.sort(key=lambda item: abs(item[1]["x"] - inst["x"]) + abs(item[1]["y"] - inst["y"]))
-        inst["pins"]["CLK"] = peers[0][1]["pins"]["CLK"]
-        for successor, successor_inst in peers:
+        leaf = peers[0][1]["pins"]["CLK"]
+        inst["pins"]["CLK"] = leaf
+
+        # Take the successor from the same clock leaf, so that the new scan links see no skew for hold
+        same_leaf = [item for item in peers if item[1]["pins"]["CLK"] == leaf]
+        for successor, successor_inst in same_leaf + peers:
             chain = chain_of[successor]
             if chain_lengths[chain] < quota:
                 break

@@ -134,16 +134,17 @@ diff --git a/rtl/latur_sc_config_decoder.sv b/rtl/latur_sc_config_decoder.sv
  );
  
    localparam logic [7:0] TAG_FULL = 8'hC0;
-@@ -236,6 +237,19 @@ module latur_sc_config_decoder (
+@@ -236,6 +237,20 @@ module latur_sc_config_decoder (
      end
    end
  
-+  // Load the background value with the plane. It is reset, because pixels
-+  // outside the volume read it from the first plane on.
++  // Load the background value with the plane. A beat in the plane state is
++  // always taken, so the load leaves out the ready terms, which lie on the
++  // decoder's slowest path.
 +  always_ff @(posedge clk) begin
 +    if (reset)
 +      background <= 8'd0;
-+    else if (take && state == PACKET_PLANE && plane_beat == 2'd1)
++    else if (beat_valid && state == PACKET_PLANE && plane_beat == 2'd1)
 +      background <= beat_data[79:72];
 +  end
 +

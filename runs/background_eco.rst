@@ -1,0 +1,93 @@
+=====================================
+Background value ECO on release 1.0
+=====================================
+
+Release 1.1 adds the background value BG as a functional ECO on the routed
+database of release 1.0 (``5_4_hold.odb``, before fill). The patched RTL is
+synthesized with the release's settings, ``eco/background/cones.py`` plans
+the new cells against the routed database, and ``eco/background/background.tcl``
+places and routes them. The release's own hold and fill stages then run on
+the result, unchanged, from ``build/background``. These runs used the
+release build of commit ``6d79d00`` as the start, at 8 and 12 threads.
+
+Plan
+====
+
+A structural match of the two netlists failed. Synthesis of the patched RTL
+gave 8,094 of the 10,858 registers a different input cone than the release
+netlist, because ABC maps the whole flat design again and picks other gates
+and flavours far from the change. The planner therefore simulates both
+netlists on 4,096 patterns of every register, port and macro output (a quarter
+of them random, the rest with biased leaves so that wide compares toggle) and
+takes a net of the patched netlist as equal to a release net when both give
+the same pattern and the release net is still driven by the same cell pin in
+the routed database. On that match 46 registers are new, 64 changed (the
+corner registers of the gather network) and every other register, port and
+macro input is unchanged. The sign-off ``equiv`` check proves the result.
+
+Copied whole, the corner registers' new cones took 516 gates and left about
+450 release gates without a load, because synthesis folds the zero gating
+into the bank select. The RTL patch therefore keeps the bank select and the
+fill term as nets of their own, and the planner writes each changed corner
+register as one OR gate of the release's select and the new fill term when
+the patterns allow it. All 64 did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan item
+     - Count
+   * - new scan flops (``background``, ``issue_background``, three gather
+       registers, the outside flag in five places)
+     - 46
+   * - OR gates in front of the corner registers
+     - 64
+   * - other gates of the new registers' inputs
+     - 74 to 75
+   * - release cells moved or removed
+     - 0
+   * - nets whose pins change
+     - 300
+
+The planner gives each new register the clock leaf of its nearest register
+on the same root, and puts it into a chain just ahead of a nearby register,
+so that every chain grows from 1,357 or 1,358 registers to 1,363. The
+frozen goals of ``signoff/latur_sc_background.toml`` were set from this plan
+before the first ECO run.
+
+Attempts
+========
+
+Attempt 1 kept the wires of every untouched net and routed the 300 touched
+nets in detail. The router's first passes went from 901 to 178 violations,
+and its third pass stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_address_stage.last_valid\[4\]$_SDFF_PP0_/SE does not have access point
+
+The pin belongs to ``scan_enable_tree_0_388_net``, which the edits did not
+touch and no new cell abuts. The router had ripped that net up to clear
+violations next to it, and had no access point for the pin. The same pin
+stopped the hold buffers of release 1.0 in the same way (``runs/hold_eco.rst``).
+
+Attempt 2 takes the wires off every signal net and routes them all again in
+their guides, as the release's ECO stage does. It routed clean in 23 minutes
+(17,388, 1,648, 643, 12, 2, 2 and 0 violations), but missed setup and hold:
+
+.. code-block:: text
+
+   [INFO FLW-0312] Background ECO: setup -22.3 ps, hold -5.7 ps.
+
+Setup failed at the eight ``background`` registers (-16 to -22 ps) and at
+``u_job_control.half_jobs[7]`` (-11 ps), all from
+``u_tile_buffer.g_bank[6].u_queue.occupied[1]``. The load enable of
+``background`` had been written with the decoder's ``take``, whose ready
+terms come from the tile loader's queues, the decoder's slowest path, and the
+copied cone added its loads to those nets. A beat in the plane state is
+always taken, so the RTL patch now loads ``background`` on ``beat_valid``
+and the plane state alone. Hold failed on two scan links that the ECO made,
+``u_gather/g_lane[0].steer_byte[84]/SI`` (-5.7 ps) and
+``u_gather/steer_background[5]/SI`` (+0.2 ps), where the new flop and its
+successor hung on different clock leaves. The planner now takes the
+successor from the new flop's own clock leaf.
