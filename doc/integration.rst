@@ -149,6 +149,37 @@ The block routes its signals on M1 to M7, and its own grid uses M1, M5, M6 and
 M7. M8 and M9 belong to the chip's power grid, and the block places nothing on
 them.
 
+Release 1.1
+===========
+
+Release 1.1 adds the background value BG (Latur-SC specification, section
+Configuration packet). It is a functional ECO on the routed database of
+release 1.0, so the outline, the pins and their order, the power grid, the
+macros and every placed cell of release 1.0 stay where they are, and the
+chip's floorplan and routing around the block need no change. If your chip
+has already merged release 1.0, replace its GDS, LEF, Liberty, netlist and
+SPEF with those of release 1.1. The LEF differs only inside the block's
+obstructions, and the Liberty views differ in the arcs that the reroute moved.
+
+The ECO adds 46 scan flops and about 140 gates. ``eco/background/cones.py``
+plans them against the routed database: it matches the patched netlist to
+the release's by simulation, writes each of the 64 changed corner registers
+as one OR gate on the release's own bank select, gives each new flop the
+clock leaf of its nearest register and puts it into a chain ahead of a
+register on the same leaf. Every chain then holds 1,363 flops, six or seven
+more than in release 1.0, so a chip test program must take the new chain
+lengths from the final netlist of release 1.1. The ECO stage
+(``eco/background/background.tcl``) legalizes the new cells alone and routes
+every net again in its guides, and the release's own hold and fill stages
+then run on the result. ``make background`` builds it into
+``build/background``, and ``make background-handoff`` gathers the hand-off
+set of release 1.1 there, with the same files as above. The run record is
+``runs/background_eco.rst``.
+
+A stream whose BG fields are all 0 gives the same output on both releases.
+Release 1.0 ignores the field, so a source can send BG before the chip moves
+to release 1.1.
+
 Hand-off
 ========
 

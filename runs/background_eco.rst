@@ -91,3 +91,26 @@ and the plane state alone. Hold failed on two scan links that the ECO made,
 ``u_gather/steer_background[5]/SI`` (+0.2 ps), where the new flop and its
 successor hung on different clock leaves. The planner now takes the
 successor from the new flop's own clock leaf.
+
+Attempt 3 carried both fixes and routed clean again (17,366 to 0 violations
+in five passes), but setup still failed at the same registers:
+
+.. code-block:: text
+
+   [INFO FLW-0312] Background ECO: setup -17.4 ps, hold -6.2 ps.
+
+The path still ran from ``occupied[1]`` through 14 levels of the decoder's
+ready logic, now into the new load mux of ``background[5]``. The planner had
+matched the new enable to the release's own load enable of the plane
+registers, which has the same function (a beat in the plane state is always
+taken) but is written through the ready path and drives the 72 plane
+registers. The planner now keeps, for each pattern, the shallowest release
+net, and copies the patched netlist's own gates where the release net is more
+than two levels deeper. The enable of ``background`` then comes from
+registers within two levels. Hold failed at
+``u_gather/corner_sample[31]/SI`` (-6.2 ps), a scan link from a new flop on
+the same clock leaf. The release's scan links pass hold only through the
+hold buffers that its flow put on them (1,515 ``BUFx2`` drive scan inputs in
+the release database), so the planner now puts one ``BUFx2_ASAP7_75t_R`` on
+every scan link that a new flop drives. That adds 46 cells, for 231 in all,
+within the bar of 250 that the goals set.

@@ -46,7 +46,8 @@ reason = "Fill cells are placed again around the new cells. The other names are 
 
 # Targets of the ECO, set from the plan of eco/background/cones.py before the first ECO run: 184 cells (46 scan flops,
 # 64 OR gates in front of the corner registers and 74 gates of the new registers' inputs), no cell of the release moved
-# or removed, and about 300 nets whose pins change. The bars leave room for the router's neighbours and the fill.
+# or removed, and about 300 nets whose pins change. The bars leave room for the router's neighbours and the fill. The
+# plan later grew to 231 cells with a buffer on each new scan link (runs/background_eco.rst).
 [[goal]]
 figure = "cells_added"
 max = 250

@@ -216,6 +216,12 @@ def compile_function(text):
 # from its own name, so both netlists see the same values. Part of the patterns use biased leaves, so that rare
 # conditions such as wide compares still toggle.
 PATTERN_BITS = 4096
+
+# Buffer on each scan link that the ECO makes
+SCAN_LINK_BUFFER = "BUFx2_ASAP7_75t_R"
+
+# Levels of logic by which a kept release net may be deeper than the patched netlist's own
+DEPTH_SLACK = 2
 MASK = (1 << PATTERN_BITS) - 1
 
 
@@ -272,6 +278,29 @@ class Patterns:
         return value
 
 
+# Logic depth of every net from the registers, ports and macros, buffers not counted
+class Depths:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def of(self, net):
+        depth = self.memo.get(net)
+        if depth is not None:
+            return depth
+        driver = self.netlist.driver.get(net)
+        depth = 0
+        if driver is not None and driver[0] == "inst":
+            inst = self.netlist.insts[driver[1]]
+            master = inst["master"]
+            if not (is_flop(master) or is_gate(master) or is_macro(master)):
+                inputs = [n for p, n in inst["pins"].items() if inst["dirs"][p] not in OUTPUT_TYPES]
+                step = 0 if function_name(master) == "BUF" else 1
+                depth = step + max((self.of(n) for n in inputs), default=0)
+        self.memo[net] = depth
+        return depth
+
+
 # A pattern that hardly toggles says little, so such nets are never taken as equal to another
 def informative(value):
     ones = bin(value).count("1")
@@ -297,13 +326,16 @@ def main():
 
     # Index the release netlist's nets that the database still drives from the same cell pin
     print("background cones: matching release nets to the database")
+    old_depths = Depths(old)
+    new_depths = Depths(new)
     reusable = {}
-    for net, driver in old.driver.items():
+    for net, driver in sorted(old.driver.items()):
         if database.driver.get(net) != driver:
             continue
         signature = old_signatures.of(net)
         if informative(signature):
-            reusable.setdefault(signature, net)
+            if signature not in reusable or old_depths.of(net) < old_depths.of(reusable[signature]):
+                reusable[signature] = net
     print(f"background cones: {len(reusable)} release nets reusable of {len(old.driver)}")
 
     # Find the registers whose next state changed, and the new ones
@@ -355,10 +387,14 @@ def main():
         if net in net_map:
             return net_map[net]
         signature = new_signatures.of(net)
-        if signature in reusable:
+        driver = new.driver.get(net)
+        # Take a release net only where it is not much deeper than the patched netlist's own logic, since a
+        # deep match (a load enable written through the decoder's ready path, say) would lengthen the new path
+        copyable = driver is not None and driver[0] == "inst" and not is_flop(new.insts[driver[1]]["master"])
+        if signature in reusable and (not copyable
+                                      or old_depths.of(reusable[signature]) <= new_depths.of(net) + DEPTH_SLACK):
             net_map[net] = {"existing": reusable[signature]}
             return net_map[net]
-        driver = new.driver.get(net)
         if driver is None or driver[0] != "inst":
             fail(f"net {net} has no reusable match and no cell to copy ({signature})")
         inst = new.insts[driver[1]]
@@ -599,6 +635,7 @@ def main():
     registers = sorted((n for n, i in instances.items() if i["register"]), key=lambda n: (instances[n]["x"], n))
     quota = -(-(sum(chain_lengths.values()) + len(registers)) // len(chain_lengths))
     scan_inputs = {n: i["pins"]["SI"] for n, i in flops}
+    scan_buffers = {}
     chain_edits = []
     for name in registers:
         inst = instances[name]
@@ -623,7 +660,13 @@ def main():
             fail(f"no chain has room for {name}")
         inst["pins"]["SI"] = scan_inputs[successor]
         inst["pins"]["SE"] = successor_inst["pins"]["SE"]
-        scan_inputs[successor] = inst["pins"]["QN"]
+
+        # Drive the next scan input through a buffer, as the release's hold repair did on its scan links, since a
+        # flop's output straight into its neighbour's scan input misses hold at FF
+        link = f"background_scan_{len(scan_buffers)}"
+        scan_buffers[link] = {"name": link, "master": SCAN_LINK_BUFFER, "register": False,
+                              "pins": {"A": inst["pins"]["QN"], "Y": link}, "x": inst["x"], "y": inst["y"]}
+        scan_inputs[successor] = link
         chain_lengths[chain] += 1
         inst["chain"] = chain
         inst["successor"] = successor
@@ -631,6 +674,7 @@ def main():
         chain_edits.append({"instance": successor, "pin": "SI", "net": scan_inputs[successor]})
     print(f"background cones: chain lengths after {[chain_lengths[c] for c in sorted(chain_lengths)]}")
 
+    instances.update(scan_buffers)
     summary = {
         "registers_added": len(added),
         "registers_changed": len(changed),
@@ -639,7 +683,7 @@ def main():
         "nets_new": sum(1 for m in net_map.values() if "new" in m),
         "nets_reused": sum(1 for m in net_map.values() if "existing" in m),
     }
-    new_nets = sorted({m["new"] for m in net_map.values() if "new" in m})
+    new_nets = sorted({m["new"] for m in net_map.values() if "new" in m} | set(scan_buffers))
     with open(args.output, "w") as handle:
         json.dump({"summary": summary, "added": added, "changed": changed,
                    "instances": [instances[n] for n in sorted(instances)], "nets": new_nets,
