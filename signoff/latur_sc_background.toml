@@ -64,6 +64,15 @@ max = 0
 figure = "nets_rerouted"
 max = 400
 
+# Committed hand-off views of release 1.1, equal to the ones that the views stage builds from the ECO's database
+[[rebuilt]]
+committed = "views/background/latur_sc.lef"
+built = "build/background/views/latur_sc.lef"
+
+[[rebuilt]]
+committed = "views/background/latur_sc_*.lib"
+built = "build/background/views/latur_sc_*.lib"
+
 # Power over the workload's traffic at the slow corner. The fast corner is a run of its own.
 [vars]
 power_corner = "SS"

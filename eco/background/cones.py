@@ -663,9 +663,10 @@ def main():
 
         # Drive the next scan input through a buffer, as the release's hold repair did on its scan links, since a
         # flop's output straight into its neighbour's scan input misses hold at FF
-        link = f"background_scan_{len(scan_buffers)}"
-        scan_buffers[link] = {"name": link, "master": SCAN_LINK_BUFFER, "register": False,
-                              "pins": {"A": inst["pins"]["QN"], "Y": link}, "x": inst["x"], "y": inst["y"]}
+        link = f"background_scan_link_{len(scan_buffers)}"
+        scan_buffers[link] = {"name": f"background_scan_{len(scan_buffers)}", "master": SCAN_LINK_BUFFER,
+                              "register": False, "pins": {"A": inst["pins"]["QN"], "Y": link},
+                              "x": inst["x"], "y": inst["y"]}
         scan_inputs[successor] = link
         chain_lengths[chain] += 1
         inst["chain"] = chain
