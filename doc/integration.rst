@@ -158,8 +158,9 @@ release 1.0, so the outline, the pins and their order, the power grid, the
 macros and every placed cell of release 1.0 stay where they are, and the
 chip's floorplan and routing around the block need no change. If your chip
 has already merged release 1.0, replace its GDS, LEF, Liberty, netlist and
-SPEF with those of release 1.1. The LEF differs only inside the block's
-obstructions, and the Liberty views differ in the arcs that the reroute moved.
+SPEF with those of release 1.1. The abstract LEF of release 1.1 is the same
+file as that of release 1.0, and the Liberty views differ in the arcs that the
+ECO's reroute moved.
 
 The ECO adds 46 scan flops and about 140 gates. ``eco/background/cones.py``
 plans them against the routed database: it matches the patched netlist to
