@@ -283,8 +283,8 @@ padding bytes on a job's last beat, and the output path, whose registers and
        fields, only in a FULL packet whose header passed the hold. The
        configuration decoder loads it in its plane state, which a packet
        discarded at once never reaches.
-     - BENCH_B1
-     - STATUS_B1
+     - ``case=malformed`` with ``then=background_values``, whose FULL packet with a new BG arrives while a tile is awaited and must leave the waiting job's BG
+     - passes (sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``, bench)
    * - B2
      - The Job queue section said that a pixel that reads no bank takes the
        background value. A pixel inside the volume but outside its tile reads
@@ -292,8 +292,8 @@ padding bytes on a job's last beat, and the output path, whose registers and
      - serious
      - The sentence now names the two cases, and a flag of its own marks a
        pixel outside the volume in every stage up to the corner registers.
-     - BENCH_B2
-     - STATUS_B2
+     - ``case=random`` with ``then=background_values``: jobs with interpolated, outside and off-tile pixels and BG of 0xFF, 0xA5 and others, also on tiles in error
+     - passes (sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``, bench)
    * - B3
      - The documents counted five new registers of 8 bits but named no
        clock, gate, reset or chain for them, so neither the ECO nor the
@@ -303,7 +303,7 @@ padding bytes on a job's last beat, and the output path, whose registers and
        register, its load, its reset and that none is behind a clock gate.
      - ECO sign-off, ``frozen`` with the 46 new registers named, and the
        scan shift simulation of the ECO's netlist
-     - STATUS_B3
+     - passes (sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``, frozen in a rerun with the fill exceptions removed; scan shift of the ECO netlist, own checks)
    * - B4
      - No document described how the change is built into the release 1.0
        layout: placement, clock leaves, chain positions and hold.
@@ -311,7 +311,7 @@ padding bytes on a job's last beat, and the output path, whose registers and
      - The integration notes describe the ECO, and its run record gives the
        cells, chains and figures.
      - ECO sign-off configuration ``signoff/latur_sc_background.toml``
-     - STATUS_B4
+     - the ECO's figures pass but for ``nets_rerouted`` (31,489 against at most 400), listed in ``signoff/pending``
    * - B5
      - The reset value of ``background`` is 0, but no job runs after reset
        before a FULL packet loads it again, so no port can show it.
@@ -319,7 +319,7 @@ padding bytes on a job's last beat, and the output path, whose registers and
      - The documents say so, and an assertion in the configuration decoder
        checks the register in the cycle after every reset edge.
      - ``background_reset_check`` in every bench run with a reset
-     - STATUS_B5
+     - passes (sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``, bench); a lost reset of the register fails three reset runs through this assertion alone
    * - B6
      - Loading the issue register only when a group issues would put it on
        the same-cycle stall net, the design's critical control net.
@@ -328,7 +328,7 @@ padding bytes on a job's last beat, and the output path, whose registers and
        ``background`` changes only when no group of an earlier plane is at
        or before stage A.
      - ECO setup at SS
-     - STATUS_B6
+     - passes: setup +2.4 ps at SS (sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``)
    * - B7
      - The path from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid``
        had no stated budget, and the interface said that every input is
@@ -338,7 +338,7 @@ padding bytes on a job's last beat, and the output path, whose registers and
        and the stream's 355 ps of output delay. The interface now states it
        and names ``rst_n`` as the unregistered input.
      - sign-off port budgets of both releases
-     - STATUS_B7
+     - passes (sign-off slack of release 1.0, and sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``)
    * - B8
      - At two lanes, a last group that issues over two cycles might count as
        issued when its first part issues, and its later lane would take the
@@ -348,7 +348,7 @@ padding bytes on a job's last beat, and the output path, whose registers and
        issues, and lanes issue as a prefix, so every lane of the group has
        issued by then.
      - two-lane bench (``scripts/two_lane_bench.sh``) on the patched RTL
-     - STATUS_B8
+     - passes: 11 of 11 runs on the patched RTL (own checks of the ECO database)
    * - B9
      - Wording: a FULL packet with reuse set and no tile is not discarded yet
        adds no job, and the reset table listed a register that data

@@ -29,20 +29,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The release flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement, and the ECO adds its new registers as scan flops into those chains."
 
-# The release 1.0 database with fill is the start. Its ports, pins, outline and every placed cell stay. The ECO places
-# its cells in the rows that fill took, so fill is placed again and differs.
+# The release 1.0 database with fill is the start. Its ports, pins, outline and every placed cell stay. The ECO starts
+# from the same design before fill and fills it again; the check does not count fill cells.
 [frozen]
 start = "build/latur_sc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "FILLER*", "DECAP*",
     "u_front_end.u_config_decoder.background*",
     "u_address_stage.issue_background*", "u_address_stage.issue_outside*",
     "u_address_stage.u_skid.skid_data*53*", "u_address_stage.g_issue*held*53*",
     "u_gather/read_background*", "u_gather/bank_background*", "u_gather/steer_background*",
     "u_gather/read_side*27*", "u_gather/bank_side*27*", "u_gather/g_lane*steer_lane*27*",
 ]
-reason = "Fill cells are placed again around the new cells. The other names are the 46 new registers of the background value and the outside flag, which are new sinks of the clock tree, each on the leaf net of its nearest register on the same clock."
+reason = "The names are the 46 new registers of the background value and the outside flag, which are new sinks of the clock tree, each on the leaf net of its nearest register on the same clock."
 
 # Targets of the ECO, set from the plan of eco/background/cones.py before the first ECO run: 184 cells (46 scan flops,
 # 64 OR gates in front of the corner registers and 74 gates of the new registers' inputs), no cell of the release moved

@@ -150,7 +150,7 @@ diff --git a/rtl/latur_sc_config_decoder.sv b/rtl/latur_sc_config_decoder.sv
 +
 +  // No pixel shows the reset value, so check it here
 +  background_reset_check: assert property (@(posedge clk)
-+    $past(reset) |-> background == 8'd0);
++    !$past(reset) || background == 8'd0);
 +
    // Load the plane registers beat by beat
    always_ff @(posedge clk) begin

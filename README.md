@@ -33,6 +33,21 @@ slack, power, IR and areas, with 0.8 um less wire and 2 fewer vias in the
 release build. The DRC seeds and the picture above come from the
 `471dee6` run's GDS and database.
 
+**Release 1.1** adds the background value BG, the value of pixels outside the
+volume, which a FULL packet now carries in bits [79:72] of its beat 1. It is
+built as a functional ECO on the routed database of release 1.0
+(`eco/background/`, `make background`, record `runs/background_eco.rst`),
+with its own sign-off configuration `signoff/latur_sc_background.toml`.
+Release 1.1 is **not cut and not signed off**: its sign-off run on the ECO
+database built from the release 1.0 build (not yet from a fresh clone) gave
+`SIGNOFF FAIL latur_sc_background (not signed off): 29 passed; failed:
+frozen, goals`. The frozen check failed only on two exception names for fill,
+which the check does not count and which are now gone from the
+configuration; the goal `nets_rerouted` failed with 31,489 nets against at
+most 400, because the ECO routes every net again in its guides (see below).
+Every other check passed, among them equiv and rtl against the patched RTL,
+setup +2.4 ps at SS, hold +8.1 ps at FF, DRC, LVS, IR and the mutants.
+
 ## Targets and results
 
 | target | limit | result | source |
