@@ -114,3 +114,93 @@ hold buffers that its flow put on them (1,515 ``BUFx2`` drive scan inputs in
 the release database), so the planner now puts one ``BUFx2_ASAP7_75t_R`` on
 every scan link that a new flop drives. That adds 46 cells, for 231 in all,
 within the bar of 250 that the goals set.
+
+Attempt 4 carried both fixes and routed clean (17,426 to 0 violations). The
+release's hold stage then swapped 38 cells to RVT:
+
+.. code-block:: text
+
+   [INFO FLW-0312] Background ECO: setup 2.4 ps, hold 1.1 ps.
+   [INFO FLW-0124] Setup 2.4 to 2.4 ps, hold 1.1 to 8.1 ps, 38 cells swapped to RVT.
+
+Its worst setup path, +2.4 ps, is a release path of the mapper
+(``u_ratio_shift_delay.chain[25]`` to ``u_atan_base_x_rom.data[5]``), which
+the reroute moved from +4.3 ps. The final netlist first failed the sign-off
+``rtl`` check, because each scan link buffer and its net had the same name,
+which Yosys refuses; the nets were renamed in the database and the planner
+now names them apart. This is the ECO database of release 1.1.
+
+Attempt 5 went back to keeping the untouched wires, with a different fix for
+the first attempt's stop: ``pin_access`` over every instance before the
+detailed route, so that the router would hold access points for any net that
+it rips up. It stopped in the same pass on the same pin (1,114 and 199
+violations in the first two passes):
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_address_stage.last_valid\[4\]$_SDFF_PP0_/SE does not have access point
+
+So the pin has no access point that the router accepts with the kept wires
+around it, whatever computes the points.
+
+Sign-off of attempt 4
+=====================
+
+``signoff run signoff/latur_sc_background.toml -j 12 --record`` on the
+attempt 4 database (20 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL latur_sc_background (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, levels, record
+           fail listed: 2 frozen.except names that match no change: FILLER*, DECAP*
+           fail nets_rerouted: 31489 (at most 400)
+
+The check does not count fill cells, so the two fill names were taken out of
+``[frozen] except``, and a rerun of ``--only frozen,goals`` then passed
+``frozen``. The frozen figures are 231 cells added, 0 moved, 0 removed, 32
+resized (the hold stage's swaps) and 31,489 nets rerouted. Routing every net
+again in its guides changed the wires of about a third of the nets, and
+``nets_rerouted`` stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (release run)
+     - Release 1.1 ECO (attempt 4)
+   * - setup at SS, func
+     - +4.33 ps
+     - +2.40 ps
+   * - hold at FF
+     - +8.09 ps
+     - +8.13 ps
+   * - registers
+     - 10,858
+     - 10,904
+   * - placed cells
+     - 91,130
+     - 91,361
+   * - cell area
+     - 11,745 um²
+     - 11,776 um²
+   * - utilization
+     - 47.66%
+     - 47.75%
+   * - wire
+     - 406,847 um
+     - 409,965 um
+   * - power at SS
+     - 95.4 mW
+     - 95.5 mW
+   * - IR drop at SS
+     - 1.52% (9.6 mV)
+     - 1.52% (9.6 mV)
+   * - worst slew at SS
+     - 0.2999 ns
+     - 0.3008 ns
+   * - clock latency, skew
+     - 328 ps, 41.8 ps
+     - 329 ps, 41.7 ps
+   * - DRC beyond the stock rules, stock markers (82 windows)
+     - 0, 27,665
+     - 0, 27,697

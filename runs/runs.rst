@@ -219,3 +219,53 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 0 beyond stock markers, on 82 of 408 windows
      - 17,363
      - release_run.txt, release_own_checks.txt
+   * - Release 1.1 ECO, attempt 1: touched nets routed among the kept wires
+     - ``655b786``
+     - plan, placement, incremental global route, detailed route stopped in pass 3 with DRT-1231
+     - n/a
+     - n/a
+     - n/a
+     - 178 after pass 2
+     - not run
+     - n/a
+     - background_eco.rst
+   * - Release 1.1 ECO, attempt 2: every net routed again in its guides
+     - ``8d0c612`` (ECO stage)
+     - plan, placement, detailed route clean, extracted
+     - -22.3 (stage, SS)
+     - n/a
+     - -5.7 (stage, FF)
+     - 0
+     - not run
+     - n/a
+     - background_eco.rst
+   * - Release 1.1 ECO, attempt 3: load enable without ready terms, chains on the leaf
+     - ``8d0c612``
+     - plan, placement, detailed route clean, extracted
+     - -17.4 (stage, SS)
+     - n/a
+     - -6.2 (stage, FF)
+     - 0
+     - not run
+     - n/a
+     - background_eco.rst
+   * - Release 1.1 ECO, attempt 4: shallow matches, buffered scan links
+     - ``b2e858c``, nets renamed as ``9a06809`` names them
+     - plan, ECO stage, hold and fill stages, GDS, views, sign-off: 29 passed, frozen (fill names, passed on rerun) and goals (nets_rerouted 31,489) failed; power and IR at FF; own checks 6 of 6
+     - +2.4 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 beyond stock markers, on 82 of 408 windows
+     - 17,366 (cells 11,776)
+     - background_eco.rst, background_signoff_run.txt, background_own_checks.txt
+   * - Release 1.1 ECO, attempt 5: kept wires, pin access for every instance
+     - ``b2e858c`` and a trial script
+     - plan, placement, detailed route stopped in pass 3 with DRT-1231 on the same pin
+     - n/a
+     - n/a
+     - n/a
+     - 199 after pass 2
+     - not run
+     - n/a
+     - background_eco.rst

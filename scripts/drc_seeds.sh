@@ -103,8 +103,14 @@ runs=()
 for seed in $(seq "$first" "$last"); do
     runs+=("$seed=$out/seed_$seed")
 done
-if ! python3 "$tally" "$root/build/latur_sc/final.def" "${runs[@]}"; then
+list=$out/windows_${first}_${last}.txt
+echo "drc seeds: tallying the windows of $total seeds"
+python3 "$tally" --undrawn "$root/build/latur_sc/final.def" "${runs[@]}" > "$list"
+status=$?
+grep -v "undrawn column" "$list"
+if [ "$status" -ne 0 ]; then
     echo "DRC SEEDS FAIL"
     exit 1
 fi
+echo "drc seeds: undrawn windows listed in $list"
 echo "DRC SEEDS PASS: $total seeds"

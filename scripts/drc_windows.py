@@ -11,6 +11,7 @@ from pathlib import Path
 import klayout.db as db
 
 WINDOW_UM = 10.0
+INSET_UM = 1.5
 
 
 def fail(message):
@@ -34,20 +35,26 @@ def die_box(def_path):
     fail(f"{def_path} has no UNITS and DIEAREA lines before its components")
 
 
-# Find the grid square that a window file holds whole: the deck's cut keeps every small shape inside the window and
-# only those within its margin outside, so the square with the most small shapes is the window
+# Find the grid square that a window file holds whole
+# The deck's cut also keeps every shape within 0.6 um outside the window, and a sparse window over a macro can hold fewer
+# small shapes than that strip of a dense neighbour. Only small shapes well inside a square are counted, by the square
+# micrometres that they occupy, because the latch-up tap that the cut adds can lie in a neighbour and holds 32 of them.
 def window_square(path, xs, ys):
     layout = db.Layout()
     layout.read(str(path))
-    counts = collections.Counter()
+    occupied = collections.defaultdict(set)
     for index in layout.layer_indexes():
         for shape in layout.top_cell().shapes(index).each():
             box = shape.dbbox()
             if box.width() < 1 and box.height() < 1:
                 centre = box.center()
-                counts[bisect.bisect_right(xs, centre.x) - 1, bisect.bisect_right(ys, centre.y) - 1] += 1
-    ranked = counts.most_common(2)
-    if len(ranked) < 2 or ranked[0][1] < 4 * ranked[1][1]:
+                i = min(max(bisect.bisect_right(xs, centre.x) - 1, 0), len(xs) - 2)
+                j = min(max(bisect.bisect_right(ys, centre.y) - 1, 0), len(ys) - 2)
+                inset = min(centre.x - xs[i], xs[i + 1] - centre.x, centre.y - ys[j], ys[j + 1] - centre.y)
+                if inset > INSET_UM:
+                    occupied[i, j].add((math.floor(centre.x), math.floor(centre.y)))
+    ranked = collections.Counter({square: len(cells) for square, cells in occupied.items()}).most_common(2)
+    if not ranked or len(ranked) == 2 and ranked[0][1] < 4 * ranked[1][1]:
         fail(f"{path} holds no square clearly: {ranked}")
     return ranked[0][0]
 

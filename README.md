@@ -38,15 +38,17 @@ volume, which a FULL packet now carries in bits [79:72] of its beat 1. It is
 built as a functional ECO on the routed database of release 1.0
 (`eco/background/`, `make background`, record `runs/background_eco.rst`),
 with its own sign-off configuration `signoff/latur_sc_background.toml`.
-Release 1.1 is **not cut and not signed off**: its sign-off run on the ECO
-database built from the release 1.0 build (not yet from a fresh clone) gave
-`SIGNOFF FAIL latur_sc_background (not signed off): 29 passed; failed:
-frozen, goals`. The frozen check failed only on two exception names for fill,
-which the check does not count and which are now gone from the
-configuration; the goal `nets_rerouted` failed with 31,489 nets against at
-most 400, because the ECO routes every net again in its guides (see below).
-Every other check passed, among them equiv and rtl against the patched RTL,
-setup +2.4 ps at SS, hold +8.1 ps at FF, DRC, LVS, IR and the mutants.
+Release 1.1 is **not cut and not signed off**. The ECO database was built
+from the release 1.0 build of commit `6d79d00`, not yet from a fresh clone,
+built by the ECO scripts of commit `b2e858c` (with the scan link nets named
+as commit `9a06809` names them), and its sign-off run of 2026-12-25 09:13
+UTC gave `SIGNOFF FAIL latur_sc_background (not signed off): 29
+passed; failed: frozen, goals`. The frozen check failed only on two
+exception names for fill cells, which the check does not count; a rerun of
+`frozen` without them passed. The goal `nets_rerouted` failed with 31,489
+nets against at most 400, because the ECO routes every net again in its
+guides, and stands in `signoff/pending`. Every other check passed. The
+release 1.1 table is below the release 1.0 table.
 
 ## Targets and results
 
@@ -63,7 +65,7 @@ setup +2.4 ps at SS, hold +8.1 ps at FF, DRC, LVS, IR and the mutants.
 | SLVT share | at most 25% of cells | 18.82% of the routed cells | `scripts/vt_share.tcl` on the final database |
 | Static IR drop at SS | 3% per rail | 1.52% (9.6 mV, VSS), fed at the modelled M8 crossings | sign-off ir (`runs/ir_corners.rst`) |
 | Static IR drop at FF | 3% per rail | 1.56% (12.0 mV, VSS) | sign-off ir with `-D power_corner=FF` |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the stock rules on 82 windows in the release run, and on 238 of 408 windows over five seeds on the `471dee6` build; LVS trace clean; 0 router violations | sign-off drc (five seeds, `runs/drc_seeds.rst`), lvs, routing |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the stock rules on 82 windows in the release run, and on 312 of 408 windows over seeds 0 to 10 on the release GDS; LVS trace clean; 0 router violations | sign-off drc (seeds in `runs/drc_seeds.rst`), lvs, routing |
 | Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1); 0.810 in the workload at two lanes | sign-off bench; `scripts/two_lane_bench.sh` |
 | Lane conflicts at `LANES` = 2 | the prefix rule, model's counts | 11 of 11 runs, 16,364 conflicting groups checked | `scripts/two_lane_bench.sh` (own checks, CI) |
 | Outline | at most 38,477 um² (frozen at 46% utilization) | 38,476.2 um² (232.092 x 165.78 um) | sign-off goals, placement |
@@ -74,6 +76,28 @@ setup +2.4 ps at SS, hold +8.1 ps at FF, DRC, LVS, IR and the mutants.
 | Power | none set | 95.4 mW at SS, 111.9 mW at FF, over the workload traffic | sign-off power |
 | Planted faults | each caught | 6 of 6 | sign-off faults |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built (`make views`, `make handoff`); LEF and Liberty at SS and FF committed in `views/`, equal to the rebuilt ones | sign-off rebuilt, `scripts/check_views.py` (`runs/views.rst`) |
+
+## Release 1.1 targets and results
+
+Figures of the ECO database's sign-off run (`build/signoff/latur_sc_background`), beside release 1.0's.
+
+| target | limit or goal | release 1.0 | release 1.1 ECO |
+|---|---|---|---|
+| Setup, func, SS | 889 ps | +4.3 ps | +2.4 ps |
+| Hold at FF, flow's margin 8 ps | 0, and 8 ps kept | +8.1 ps | +8.1 ps (after 38 Vt swaps of the hold stage) |
+| Shift setup at SS | 10 ns | +3.82 ns | +3.82 ns |
+| Slew, capacitance | 0.32 ns | 0.2999 ns SS | 0.3008 ns SS, 0.2858 ns FF |
+| Clock tree | none set | 328 ps, skew 41.8 ps | 329 ps, skew 41.7 ps (46 new sinks on existing leaves) |
+| Static IR drop at SS | 3% | 1.52% | 1.52% (9.6 mV, VSS) |
+| DRC, LVS, routing | no error beyond a stock block's | clean | clean on the drawn 82 windows, LVS clean, 0 router violations |
+| Equivalence | netlist against RTL | passes | equiv and rtl pass against the patched RTL |
+| Bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | pass; 100%, 99.8%; 29/30, 19/20 | pass with five BG cases; 100%, 99.9%; 29/30, 19/20 |
+| Throughput | at least 0.75 | 0.968 | 0.968 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged, new sinks listed | n/a | passes (rerun without the fill exceptions) |
+| Cells added / moved / removed | at most 250 / 0 / 0 (goals, from the plan) | n/a | 231 / 0 / 0 (32 resized by Vt swaps) |
+| Nets rerouted | at most 400 (goal, from the plan) | n/a | **31,489, missed** |
+| Power at SS | none set | 95.4 mW | 95.5 mW |
+| Registers, placed cells | none set | 10,858, 91,130 | 10,904, 91,361 |
 
 ## RTL and outline freeze
 
@@ -105,11 +129,37 @@ hand-off views and set with the gather network note (`make views`,
 check, in the release run of a fresh clone with the release bars, which
 passed.
 
-Open: nothing. No item stands in `signoff/pending`: the locked planned size of 100,000 cells
-stands against the requirements' about 50,000, which the specification
-corrects in its section Lane count, and no check fails under it.
+Closed for release 1.1: the change in the specification and the interface
+notes, its review (findings B1 to B10 in the design review), the model and
+bench patch with five new cases (every release 1.0 case unchanged, since none
+sets BG), the RTL patch, the ECO plan and stage, the ECO database with every
+sign-off check but the `nets_rerouted` goal passing, power and IR at FF, the
+own checks on the ECO database (6 of 6, scan shift through the eight chains
+of 1,363 flops), the views and the hand-off set of release 1.1
+(`make background-handoff`, 30 files), and CI with the release 1.1
+configuration's design, bench, coverage and mutants.
+
+Open:
+
+- `latur_sc_background:goals:nets_rerouted` in `signoff/pending`: 31,489
+  nets against at most 400. Routing only the touched nets among the kept
+  wires stopped the detailed router twice on the same pin with DRT-1231, once
+  with access points computed for every instance (`runs/background_eco.rst`).
+  A sixth attempt, which also takes the wires off that pin's net, was still
+  routing when this was written.
+- Release 1.1 is not cut: `make signoff` has not yet run on a fresh clone
+  with both configurations, so the ECO was never built from an empty
+  `build/` and the ECO configuration has no release run.
+- DRC windows: over seeds 0 to 10 on the release 1.0 GDS the deck drew 312
+  of the 408 windows; the ECO's GDS was checked on its own 82 windows only
+  (`runs/drc_seeds.rst`).
 
 ## Known weaknesses
+
+- Release 1.1: the three background registers of the gather network cannot
+  be seen at the ports, so a shorter pipeline passes the bench (design
+  review, B10). The ECO's setup margin is +2.4 ps at SS, on a release path
+  of the mapper that the reroute moved.
 
 - Two drawn mutants survive: a propagate bit of the depth magnitude adder
   (`latur_sc_prefix_adder.sv`, for a positive depth its inputs make every
@@ -121,8 +171,8 @@ corrects in its section Lane count, and no check fails under it.
   exercised by `case=edges` (302 cycles) and the back-end unit test.
 - The SRAM clock pins land between 4 and 61 ps before the flops' mean
   arrival, not a steady 40 ps; hold at FF passes with +8.1 ps.
-- The DRC deck ran on 238 of the die's 408 windows over five seeds
-  (`runs/drc_seeds.rst`); 170 windows were never checked.
+- The DRC deck ran on 312 of the die's 408 windows of the release GDS over
+  seeds 0 to 10 (`runs/drc_seeds.rst`); 96 windows were never checked.
 - The setup margin is small (+4.3 ps at SS). The route stage repairs nothing
   after global routing. The ECO stage pads the endpoints under 8 ps of hold
   before it routes every net again, which takes up to about 3 ps back, and
@@ -161,7 +211,9 @@ and Python 3.
 |---|---|
 | `bash .ci/run` | the test command: lock, design, bench, coverage and mutants, then synthesis, floorplan and global placement, `signoff --early`, the floorplan check and the own checks (the two-lane bench among them) |
 | `make place` | synthesis, floorplan, scan flops, grid, global placement and scan chains into `build/latur_sc/` |
-| `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run`, its power and IR checks again at FF, the own checks and the hand-off set (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars) |
+| `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run`, its power and IR checks again at FF, the own checks and the hand-off set, for release 1.0 and then for the release 1.1 ECO (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars) |
+| `make background` | release 1.1: the patched sources, their synthesis, the ECO plan and stage on the release 1.0 database, the hold and fill stages and the GDS, into `build/background/` |
+| `make background-handoff` | the views and hand-off set of release 1.1 from the ECO database and its sign-off runs |
 | `make eco` | the slew and hold ECO on the routed design (`flow/eco.tcl`), before fill |
 | `make hold` | the hold stage after the ECO: Vt swaps on the paths still under 8 ps of hold (`flow/hold.tcl`) |
 | `make views` | the abstract LEF and the SS and FF Liberty views of the final database, one corner a session, into `build/latur_sc/views/` |
@@ -185,8 +237,9 @@ machines) and is never committed.
 | `model/` | reference model, reference plane set, job generator, vector and table generators |
 | `tb/`, `tests/` | top-level bench and probe, unit benches, generated vectors |
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
-| `views/` | hand-off views (generated by `make views`, committed) |
+| `views/` | hand-off views (generated by `make views`, committed); `views/background/` for release 1.1 |
 | `flow/` | synthesis settings and the Tcl stages from floorplan on |
+| `eco/background/` | release 1.1: RTL and verification patches, the release 1.1 design file, the cone planner and the ECO stage |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
