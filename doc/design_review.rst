@@ -252,16 +252,16 @@ Review of release 1.1
 
 The background value of release 1.1 changes the architecture, so the changed
 specification and interface notes were reviewed in the same way, from the
-requirements and those two documents alone. The review worked the plane
-change in flight, reset in mid-traffic, the scan and clock gating of the new
-registers and the timing of the output path through the plan. Its findings
-are B1 to B9, and B10 came from writing the bench. The review also worked these cases and found no fault: a FULL
-packet with a new BG while the output stream is held, back-to-back FULL
-packets after a job with W = 0, a FULL packet with reuse set and no tile,
-malformed FULL packets after a good one, RECT jobs after a FULL packet, a
-FULL packet offered in the first cycle after reset, BG on an errored tile,
-padding bytes on a job's last beat, and the output path, whose registers and
-355 ps budget the change does not touch.
+requirements and those two documents alone. The review worked the plane change
+in flight, reset in mid-traffic, the scan and clock gating of the new
+registers and the timing of the output path through the plan. Its findings are
+B1 to B9, and B10 came from writing the bench. The review also worked these
+cases and found no fault: a FULL packet with a new BG while the output stream
+is held, back-to-back FULL packets after a job with W = 0, a FULL packet with
+reuse set and no tile, malformed FULL packets after a good one, RECT jobs
+after a FULL packet, a FULL packet offered in the first cycle after reset, BG
+on an errored tile, padding bytes on a job's last beat, and the output path,
+whose registers and 355 ps budget the change does not touch.
 
 .. list-table::
    :header-rows: 1

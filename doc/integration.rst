@@ -162,17 +162,18 @@ SPEF with those of release 1.1. The abstract LEF of release 1.1 is the same
 file as that of release 1.0, and the Liberty views differ in the arcs that the
 ECO's reroute moved.
 
-The ECO adds 46 scan flops and about 140 gates. ``eco/background/cones.py``
+The ECO adds 46 scan flops, 139 gates and 46 buffers on the new scan links. ``eco/background/cones.py``
 plans them against the routed database: it matches the patched netlist to
 the release's by simulation, writes each of the 64 changed corner registers
 as one OR gate on the release's own bank select, gives each new flop the
-clock leaf of its nearest register and puts it into a chain ahead of a
-register on the same leaf. Every chain then holds 1,363 flops, six or seven
+clock leaf of its nearest register and puts it into a chain, through a
+buffer for hold, ahead of a register on the same leaf. Every chain then holds 1,363 flops, six or seven
 more than in release 1.0, so a chip test program must take the new chain
 lengths from the final netlist of release 1.1. The ECO stage
 (``eco/background/background.tcl``) legalizes the new cells alone and routes
-every net again in its guides, and the release's own hold and fill stages
-then run on the result. ``make background`` builds it into
+every net again in its guides, which changes the wires of about a third of
+the nets, and the release's own hold and fill stages then run on the result.
+No cell of release 1.0 moved, and 32 changed flavour in the hold stage. ``make background`` builds it into
 ``build/background``, and ``make background-handoff`` gathers the hand-off
 set of release 1.1 there, with the same files as above. The run record is
 ``runs/background_eco.rst``.

@@ -4,13 +4,19 @@ DRC window seeds
 
 The sign-off ``drc`` check cuts the die into 24 x 17 = 408 windows of about
 10 um and runs the deck on 82 of them, a draw that favours windows with more
-signal wire, so each run leaves about four fifths of the layout unchecked.
-``--seed`` draws other windows. The final GDS of the fresh rebuild of
-``471dee6`` (the design of ``signoff_run.txt``) was checked with four more
-seeds, each by ``signoff run signoff/latur_sc.toml --only drc --seed N`` with
-an output folder of its own, beside the whole run's own draw (seed 0).
-``scripts/drc_windows.py`` then counted the distinct windows, by finding in
-each window file the grid square that holds its small shapes whole.
+signal wire, so one run leaves about four fifths of the layout unchecked.
+``--seed`` draws other windows. ``scripts/drc_seeds.sh`` runs a range of
+seeds, each by ``signoff run CONFIG --only drc --seed N`` with an output
+folder of its own, and ``scripts/drc_windows.py`` then counts the distinct
+windows, by finding in each window file the grid square that holds its small
+shapes whole.
+
+Release 1.0 GDS
+===============
+
+The GDS is the release build's of commit ``6d79d00`` (``final.gds``, SHA-1
+``0ca4dce29e20...``). Seeds 0 to 10 ran at two at a time with ``-j 2`` each,
+about 21 minutes a seed.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +27,7 @@ each window file the grid square that holds its small shapes whole.
      - Drawn in all
      - Markers beyond the stock rules
      - Stock markers
-   * - 0 (whole run)
+   * - 0
      - 82
      - 82
      - 82
@@ -51,23 +57,65 @@ each window file the grid square that holds its small shapes whole.
      - 238
      - 0
      - 27,600
+   * - 5
+     - 82
+     - 14
+     - 252
+     - 0
+     - 28,311
+   * - 6
+     - 82
+     - 20
+     - 272
+     - 0
+     - 28,164
+   * - 7
+     - 82
+     - 11
+     - 283
+     - 0
+     - 27,579
+   * - 8
+     - 82
+     - 12
+     - 295
+     - 0
+     - 27,597
+   * - 9
+     - 82
+     - 11
+     - 306
+     - 0
+     - 28,786
+   * - 10
+     - 82
+     - 6
+     - 312
+     - 0
+     - 27,921
 
-The five draws covered 238 of the 408 windows, and 170 windows were never
+Eleven draws covered 312 of the 408 windows, and 96 windows were never
 checked. Every seed passed with no marker beyond the rules that stock blocks
-break too, so nothing needed a fix. The stock markers of seed 0 fall in
-``V4.M5.AUX.2`` (9,673), ``V6.M7.AUX.2`` (5,481), ``V2.M3.AUX.2`` (4,670),
-``M1.S.2`` (2,938), ``LIG.S.4-5`` (2,825), ``V5.M6.AUX.2`` (1,225),
-``V1.S.4`` (488), ``M1.S.6`` (244) and five rules with under 100 each.
+break too, so nothing needed a fix. Each seed found fewer new windows than
+the one before, six at seed 10, so the remaining windows, those with the
+least signal wire, would take many more seeds at this rate. Seeds 11 and
+later were still running when this was written. For seed 11,
+``drc_windows.py`` stopped with ``DRC WINDOWS FAIL``, because in one window
+file no grid square held clearly more shapes than its neighbour
+(``window81.gds holds no square clearly: [((10, 12), 103), ((9, 12), 32)]``),
+so its windows are not counted.
 
-Because the draw favours busy windows, each new seed found fewer new ones;
-by that rule the undrawn windows are those with less signal wire. Seeds 1
-to 3 also ran on the signed-off GDS of ``c1600ce``, and seed 4 on the trial
-build of the hold stage, all with no marker beyond the stock rules.
+The first five seeds gave the same draws on the GDS of the fresh rebuild of
+``471dee6``, which differs from the release's by 0.8 um of wire and 2 vias,
+and passed there too.
 
-The release build of ``6d79d00`` streamed a GDS that differs from this one by
-0.8 um of wire and 2 vias; its own draw (seed 0, the same 82 windows, 27,665
-stock markers) also passed with no marker beyond the stock rules. Seeds 1 to
-4 were not run on it.
+ECO GDS
+=======
+
+The GDS of the release 1.1 ECO database (attempt 4 of
+``runs/background_eco.rst``) was checked only by the whole sign-off run's own
+draw, seed 0: 82 windows, no marker beyond the stock rules, 27,697 stock
+markers. No other seed has run on it.
 
 ``scripts/drc_windows.py`` stops with ``DRC WINDOWS FAIL`` on a folder that
 holds no window files (``drc windows: /tmp/drc holds no window files``), and
