@@ -311,7 +311,7 @@ whose registers and 355 ps budget the change does not touch.
      - The integration notes describe the ECO, and its run record gives the
        cells, chains and figures.
      - ECO sign-off configuration ``signoff/latur_sc_background.toml``
-     - the ECO's figures pass but for ``nets_rerouted`` (31,489 against at most 400), listed in ``signoff/pending``
+     - the ECO's figures pass but for ``nets_rerouted`` (484 against at most 400), listed in ``signoff/pending``
    * - B5
      - The reset value of ``background`` is 0, but no job runs after reset
        before a FULL packet loads it again, so no port can show it.
@@ -328,7 +328,7 @@ whose registers and 355 ps budget the change does not touch.
        ``background`` changes only when no group of an earlier plane is at
        or before stage A.
      - ECO setup at SS
-     - passes: setup +2.4 ps at SS (sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``)
+     - passes: setup +4.3 ps at SS (sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``)
    * - B7
      - The path from ``rst_n`` to ``s_axis_tready`` and ``m_axis_tvalid``
        had no stated budget, and the interface said that every input is

@@ -171,9 +171,9 @@ buffer for hold, ahead of a register on the same leaf. Every chain then holds 1,
 more than in release 1.0, so a chip test program must take the new chain
 lengths from the final netlist of release 1.1. The ECO stage
 (``eco/background/background.tcl``) legalizes the new cells alone and routes
-every net again in its guides, which changes the wires of about a third of
-the nets, and the release's own hold and fill stages then run on the result.
-No cell of release 1.0 moved, and 32 changed flavour in the hold stage. ``make background`` builds it into
+the 351 touched nets among the kept wires of the others, and the release's own
+hold and fill stages then run on the result. No cell of release 1.0 moved,
+3 changed flavour in the hold stage, and 484 nets have new wires. ``make background`` builds it into
 ``build/background``, and ``make background-handoff`` gathers the hand-off
 set of release 1.1 there, with the same files as above. The run record is
 ``runs/background_eco.rst``.

@@ -128,7 +128,7 @@ Its worst setup path, +2.4 ps, is a release path of the mapper
 the reroute moved from +4.3 ps. The final netlist first failed the sign-off
 ``rtl`` check, because each scan link buffer and its net had the same name,
 which Yosys refuses; the nets were renamed in the database and the planner
-now names them apart. This is the ECO database of release 1.1.
+now names them apart.
 
 Attempt 5 went back to keeping the untouched wires, with a different fix for
 the first attempt's stop: ``pin_access`` over every instance before the
@@ -143,11 +143,29 @@ violations in the first two passes):
 So the pin has no access point that the router accepts with the kept wires
 around it, whatever computes the points.
 
-Sign-off of attempt 4
-=====================
+Attempt 6 kept the wires of every untouched net again, and took the wires
+off the one net whose pin had stopped attempts 1 and 5,
+``scan_enable_tree_0_388_net``, so that the router routes it from the start
+instead of ripping it up later. The closing notes of the sign-off tool give
+this cure for DRT-1231 after an ECO. The router went from 1,127 violations
+through 201, 186 and 15 to 1 and 0 in 21 minutes, and kept the route stage's
+wires of every other net:
 
-``signoff run signoff/latur_sc_background.toml -j 12 --record`` on the
-attempt 4 database (20 minutes):
+.. code-block:: text
+
+   [INFO FLW-0314] Wires taken off scan_enable_tree_0_388_net for u_address_stage.last_valid\[4\]$_SDFF_PP0_/SE.
+   [INFO FLW-0312] Background ECO: setup 4.3 ps, hold -1.9 ps.
+   [INFO FLW-0124] Setup 4.3 to 4.3 ps, hold -1.9 to 8.1 ps, 13 cells swapped to RVT.
+
+Because the other wires stay, the release's setup of +4.3 ps comes back, and
+the hold stage needs 13 swaps instead of 38. ``eco/background/background.tcl``
+now routes this way, and its database is the ECO database of release 1.1.
+
+Sign-off
+========
+
+``signoff run signoff/latur_sc_background.toml -j 12 --record`` ran on the
+attempt 4 database first (20 minutes):
 
 .. code-block:: text
 
@@ -159,8 +177,24 @@ The check does not count fill cells, so the two fill names were taken out of
 ``[frozen] except``, and a rerun of ``--only frozen,goals`` then passed
 ``frozen``. The frozen figures are 231 cells added, 0 moved, 0 removed, 32
 resized (the hold stage's swaps) and 31,489 nets rerouted. Routing every net
-again in its guides changed the wires of about a third of the nets, and
-``nets_rerouted`` stands in ``signoff/pending``.
+again in its guides changed the wires of about a third of the nets.
+
+The same run on the attempt 6 database (``runs/background_signoff_run.txt``,
+18 minutes) gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN latur_sc_background (not signed off): 30 passed; open: goals; not applicable: antenna, levels, record
+           fail nets_rerouted: 484 (at most 400)
+
+Every check passed but the goal ``nets_rerouted``: 484 nets against the 400
+set from the first plan. The plan grew to 351 touched nets with the scan link
+buffers, the scan enable net of ``last_valid[4]`` is routed again on
+purpose, and the router rerouted about 130 neighbours of the new cells. The
+goal stays as set and the figure stands in ``signoff/pending``. Power and IR
+passed at FF too (112.1 mW, 1.56% on VSS), the own checks passed 6 of 6 on
+the ECO database (``runs/background_own_checks.txt``), and
+``make background-handoff`` gathered 30 files.
 
 .. list-table::
    :header-rows: 1
@@ -168,39 +202,60 @@ again in its guides changed the wires of about a third of the nets, and
    * - Figure
      - Release 1.0 (release run)
      - Release 1.1 ECO (attempt 4)
+     - Release 1.1 ECO (attempt 6)
    * - setup at SS, func
      - +4.33 ps
      - +2.40 ps
+     - +4.33 ps
    * - hold at FF
      - +8.09 ps
      - +8.13 ps
+     - +8.09 ps
    * - registers
      - 10,858
+     - 10,904
      - 10,904
    * - placed cells
      - 91,130
      - 91,361
+     - 91,361
    * - cell area
      - 11,745 um²
+     - 11,776 um²
      - 11,776 um²
    * - utilization
      - 47.66%
      - 47.75%
+     - 47.75%
    * - wire
      - 406,847 um
      - 409,965 um
+     - 410,047 um
    * - power at SS
      - 95.4 mW
      - 95.5 mW
+     - 95.5 mW
    * - IR drop at SS
+     - 1.52% (9.6 mV)
      - 1.52% (9.6 mV)
      - 1.52% (9.6 mV)
    * - worst slew at SS
      - 0.2999 ns
      - 0.3008 ns
+     - 0.2997 ns
    * - clock latency, skew
      - 328 ps, 41.8 ps
      - 329 ps, 41.7 ps
+     - 329 ps, 42.3 ps
    * - DRC beyond the stock rules, stock markers (82 windows)
      - 0, 27,665
      - 0, 27,697
+     - 0, 27,668
+   * - cells added, moved, removed, resized
+     - n/a
+     - 231, 0, 0, 32
+     - 231, 0, 0, 3
+   * - nets rerouted
+     - n/a
+     - 31,489
+     - 484

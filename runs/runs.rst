@@ -269,3 +269,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - not run
      - n/a
      - background_eco.rst
+   * - Release 1.1 ECO, attempt 6: kept wires, the stopping pin's net routed again
+     - commit after ``0ae67e8`` (ECO stage as run)
+     - plan, ECO stage, hold and fill stages, GDS, views, sign-off: 30 passed, open goal nets_rerouted (484); power and IR at FF; own checks 6 of 6; hand-off set of 30 files
+     - +4.3 (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 beyond stock markers, on 82 of 408 windows
+     - 17,366 (cells 11,776)
+     - background_eco.rst, background_signoff_run.txt, background_own_checks.txt

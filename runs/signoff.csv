@@ -22,10 +22,10 @@ latur_sc_background,core_area_um2,36776.1
 latur_sc_background,die_area_um2,38476.2
 latur_sc_background,excepted_endpoints,0
 latur_sc_background,exceptions,2
-latur_sc_background,hold_slack_ns,0.00813
+latur_sc_background,hold_slack_ns,0.008085
 latur_sc_background,period_ns,0.889
-latur_sc_background,power_mw,95.517
-latur_sc_background,setup_slack_ns,0.002395
+latur_sc_background,power_mw,95.5229
+latur_sc_background,setup_slack_ns,0.004326
 latur_sc_background,synth_cells,88598
 latur_sc_background,timed_endpoints,44900
-latur_sc_background,wire_length_um,409965
+latur_sc_background,wire_length_um,410047

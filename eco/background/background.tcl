@@ -174,18 +174,29 @@ estimate_parasitics -global_routing
 report_stage 6_1_background_global_route
 write_db $out/6_1_background_global_route.odb
 
-# Take the wires off every signal net and route them all again in their guides, as the release's ECO stage does.
-# Routing the touched nets alone among the kept wires stopped in the router's third pass with DRT-1231 on the scan
-# enable pin of u_address_stage.last_valid[4], a pin of a net that the edits had not touched, which the router had
-# ripped up to clear violations next to it. The guides of the untouched nets are the route stage's.
+# Take the wires off the touched nets, and keep those of every other net
 set cleared 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
-utl::info FLW 313 "Wires taken off $cleared nets, to be routed again in their guides."
+utl::info FLW 313 "Wires taken off $cleared touched nets."
+
+# Route the net of this scan enable pin again too. When the router rips up that net to clear violations next to the
+# new cells, it finds no access point for the pin among the kept wires and stops with DRT-1231, even with access
+# points computed for every instance first; routed from the start, the net finds one.
+foreach {instance pin} [list {u_address_stage.last_valid\[4\]$_SDFF_PP0_} SE] {
+    set net [[[$block findInst $instance] findITerm $pin] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 314 "Wires taken off [$net getName] for $instance/$pin."
+}
+
+# Route the touched nets in detail among the kept wires
 detailed_route -output_drc $out/reports/6_2_background_drc.rpt -save_guide_updates -verbose 1
 set report [open $out/reports/6_2_background_drc.rpt]
 set markers [regexp -all {violation type} [read $report]]
