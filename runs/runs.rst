@@ -270,7 +270,7 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - n/a
      - background_eco.rst
    * - Release 1.1 ECO, attempt 6: kept wires, the stopping pin's net routed again
-     - commit after ``0ae67e8`` (ECO stage as run)
+     - ``5774de6``
      - plan, ECO stage, hold and fill stages, GDS, views, sign-off: 30 passed, open goal nets_rerouted (484); power and IR at FF; own checks 6 of 6; hand-off set of 30 files
      - +4.3 (sign-off, SS)
      - 0

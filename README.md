@@ -30,25 +30,25 @@ comes from the release run unless its source says otherwise. The record of
 clone of commit `471dee6` (`runs/signoff_run.txt`, 107 minutes). Commit
 `6d79d00` only adds that record to it, and the two builds gave the same
 slack, power, IR and areas, with 0.8 um less wire and 2 fewer vias in the
-release build. The DRC seeds and the picture above come from the
-`471dee6` run's GDS and database.
+release build. The picture above comes from the `471dee6` run's
+database, and the DRC seeds ran on the release build's GDS.
 
 **Release 1.1** adds the background value BG, the value of pixels outside the
 volume, which a FULL packet now carries in bits [79:72] of its beat 1. It is
 built as a functional ECO on the routed database of release 1.0
 (`eco/background/`, `make background`, record `runs/background_eco.rst`),
 with its own sign-off configuration `signoff/latur_sc_background.toml`.
-Release 1.1 is **not cut and not signed off**. The ECO database was built
-from the release 1.0 build of commit `6d79d00`, not yet from a fresh clone,
-built by the ECO scripts of commit `b2e858c` (with the scan link nets named
-as commit `9a06809` names them), and its sign-off run of 2026-12-25 09:13
-UTC gave `SIGNOFF FAIL latur_sc_background (not signed off): 29
-passed; failed: frozen, goals`. The frozen check failed only on two
-exception names for fill cells, which the check does not count; a rerun of
-`frozen` without them passed. The goal `nets_rerouted` failed with 31,489
-nets against at most 400, because the ECO routes every net again in its
-guides, and stands in `signoff/pending`. Every other check passed. The
-release 1.1 table is below the release 1.0 table.
+Release 1.1 is **not cut and not signed off**. Its ECO database was built
+by the ECO scripts of commit `5774de6` on the release 1.0 build of commit
+`6d79d00`, not yet from a fresh clone, and its sign-off run of 2026-12-25
+(11:12 to 11:30 UTC) gave `SIGNOFF OPEN latur_sc_background (not signed
+off): 30 passed; open: goals`. Every check passed. The open item is the
+ECO's own goal `nets_rerouted`: 484 nets against at most 400, set from the
+first plan's estimate, which stands in `signoff/pending`. Power and IR
+passed again at FF, the own checks passed 6 of 6 on the ECO database, and
+`make background-handoff` gathered 30 files (`runs/background_signoff_run.txt`,
+`runs/background_own_checks.txt`). The release 1.1 table is below the
+release 1.0 table.
 
 ## Targets and results
 
@@ -83,20 +83,20 @@ Figures of the ECO database's sign-off run (`build/signoff/latur_sc_background`)
 
 | target | limit or goal | release 1.0 | release 1.1 ECO |
 |---|---|---|---|
-| Setup, func, SS | 889 ps | +4.3 ps | +2.4 ps |
-| Hold at FF, flow's margin 8 ps | 0, and 8 ps kept | +8.1 ps | +8.1 ps (after 38 Vt swaps of the hold stage) |
+| Setup, func, SS | 889 ps | +4.3 ps | +4.3 ps |
+| Hold at FF, flow's margin 8 ps | 0, and 8 ps kept | +8.1 ps | +8.1 ps (after 13 Vt swaps of the hold stage) |
 | Shift setup at SS | 10 ns | +3.82 ns | +3.82 ns |
-| Slew, capacitance | 0.32 ns | 0.2999 ns SS | 0.3008 ns SS, 0.2858 ns FF |
-| Clock tree | none set | 328 ps, skew 41.8 ps | 329 ps, skew 41.7 ps (46 new sinks on existing leaves) |
-| Static IR drop at SS | 3% | 1.52% | 1.52% (9.6 mV, VSS) |
+| Slew, capacitance | 0.32 ns | 0.2999 ns SS | 0.2997 ns SS, 0.2947 ns FF |
+| Clock tree | none set | 328 ps, skew 41.8 ps | 329 ps, skew 42.3 ps (46 new sinks on existing leaves) |
+| Static IR drop at SS and FF | 3% | 1.52%, 1.56% | 1.52% (9.6 mV), 1.56% (12.0 mV), both on VSS |
 | DRC, LVS, routing | no error beyond a stock block's | clean | clean on the drawn 82 windows, LVS clean, 0 router violations |
 | Equivalence | netlist against RTL | passes | equiv and rtl pass against the patched RTL |
 | Bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | pass; 100%, 99.8%; 29/30, 19/20 | pass with five BG cases; 100%, 99.9%; 29/30, 19/20 |
 | Throughput | at least 0.75 | 0.968 | 0.968 |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged, new sinks listed | n/a | passes (rerun without the fill exceptions) |
-| Cells added / moved / removed | at most 250 / 0 / 0 (goals, from the plan) | n/a | 231 / 0 / 0 (32 resized by Vt swaps) |
-| Nets rerouted | at most 400 (goal, from the plan) | n/a | **31,489, missed** |
-| Power at SS | none set | 95.4 mW | 95.5 mW |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged, new sinks listed | n/a | passes |
+| Cells added / moved / removed | at most 250 / 0 / 0 (goals, from the plan) | n/a | 231 / 0 / 0 (3 resized by Vt swaps) |
+| Nets rerouted | at most 400 (goal, from the plan) | n/a | **484, missed** (31,489 when every net was routed again) |
+| Power at SS and FF | none set | 95.4 mW, 111.9 mW | 95.5 mW, 112.1 mW |
 | Registers, placed cells | none set | 10,858, 91,130 | 10,904, 91,361 |
 
 ## RTL and outline freeze
@@ -141,12 +141,13 @@ configuration's design, bench, coverage and mutants.
 
 Open:
 
-- `latur_sc_background:goals:nets_rerouted` in `signoff/pending`: 31,489
-  nets against at most 400. Routing only the touched nets among the kept
-  wires stopped the detailed router twice on the same pin with DRT-1231, once
-  with access points computed for every instance (`runs/background_eco.rst`).
-  A sixth attempt, which also takes the wires off that pin's net, was still
-  routing when this was written.
+- `latur_sc_background:goals:nets_rerouted` in `signoff/pending`: 484 nets
+  against at most 400. The plan grew to 351 touched nets with the scan link
+  buffers, and the router rerouted the rest next to the new cells. Of six
+  ECO runs, two that kept the untouched wires stopped with DRT-1231 on one
+  scan enable pin, three routed every net again (31,489 rerouted), and the
+  sixth, which routes that pin's net again too, is the ECO database
+  (`runs/background_eco.rst`).
 - Release 1.1 is not cut: `make signoff` has not yet run on a fresh clone
   with both configurations, so the ECO was never built from an empty
   `build/` and the ECO configuration has no release run.
@@ -158,8 +159,11 @@ Open:
 
 - Release 1.1: the three background registers of the gather network cannot
   be seen at the ports, so a shorter pipeline passes the bench (design
-  review, B10). The ECO's setup margin is +2.4 ps at SS, on a release path
-  of the mapper that the reroute moved.
+  review, B10). The ECO keeps the release's thin setup margin (+4.3 ps at
+  SS). Its routing step names one pin of release 1.0
+  (`u_address_stage.last_valid[4]`, SE) whose net it routes again, so a
+  rebuilt release 1.0 whose router stops on another pin would need that pin
+  added.
 
 - Two drawn mutants survive: a propagate bit of the depth magnitude adder
   (`latur_sc_prefix_adder.sv`, for a positive depth its inputs make every
