@@ -112,10 +112,41 @@ and passed there too.
 ECO GDS
 =======
 
-The GDS of the release 1.1 ECO database (attempt 4 of
-``runs/background_eco.rst``) was checked only by the whole sign-off run's own
-draw, seed 0: 82 windows, no marker beyond the stock rules, 27,697 stock
-markers. No other seed has run on it.
+The GDS of the release 1.1 ECO database (attempt 6 of
+``runs/background_eco.rst``) had the whole sign-off run's own draw (seed 0)
+and seeds 1 and 2, each with ``-j 4`` (about 17 minutes a seed), by
+``signoff run signoff/latur_sc_background.toml --only drc --seed N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows
+     - Not drawn before
+     - Drawn in all
+     - Markers beyond the stock rules
+     - Stock markers
+   * - 0 (whole run)
+     - 82
+     - 82
+     - 82
+     - 0
+     - 27,668
+   * - 1
+     - 82
+     - 56
+     - 138
+     - 0
+     - 28,441
+   * - 2
+     - 82
+     - 42
+     - 180
+     - 0
+     - 27,959
+
+Three draws covered 180 of the 408 windows of the ECO's GDS, and 228 were
+not checked.
 
 ``scripts/drc_windows.py`` stops with ``DRC WINDOWS FAIL`` on a folder that
 holds no window files (``drc windows: /tmp/drc holds no window files``), and

@@ -152,8 +152,9 @@ Open:
   with both configurations, so the ECO was never built from an empty
   `build/` and the ECO configuration has no release run.
 - DRC windows: over seeds 0 to 10 on the release 1.0 GDS the deck drew 312
-  of the 408 windows; the ECO's GDS was checked on its own 82 windows only
-  (`runs/drc_seeds.rst`).
+  of the 408 windows, and over seeds 0 to 2 on the ECO's GDS 180, all with
+  no marker beyond the stock rules (`runs/drc_seeds.rst`). A seed takes
+  about 17 to 21 minutes here, so every window was not reached.
 
 ## Known weaknesses
 
