@@ -302,6 +302,28 @@ stayed within the run record (``record`` 17 of 17), power and IR passed at
 FF (112.1 mW, 1.56% on VSS), the own checks passed 6 of 6 on both databases
 (``runs/release_1_1_own_checks.txt``), and each hand-off set has 30 files.
 
+A third release run, of commit ``f5a65bf`` (2026-12-25, 20:42 to 22:48
+UTC, fresh clone, empty ``build/`` and ``HOME``,
+``runs/release_run_f5a65bf.txt``), judged a fresh rebuild with the views of
+the ``0be5276`` run committed. Its tree stage mirrored 35,616 cells (35,617
+in the ``0be5276`` run), so its release 1.0 rebuild and the ECO on it differ
+from that run's in a few cells' orientation and the wiring that follows. The
+ECO routed clean at the first try, the hold stage swapped 13 flops, and the
+release bars gave ``SIGNOFF PASS latur_sc: 31 passed`` and:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 480 (at most 400) [open: ...]
+   SIGNOFF FAIL latur_sc_background (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
+
+Its release 1.1 figures equal those below but for setup at SS (+4.35 ps)
+and the rerouted nets (480); power and IR passed at FF (112.1 mW, 1.56% on
+VSS) and the own checks 6 of 6 on both databases
+(``runs/release_run_f5a65bf_own_checks.txt``). Release 1.1 stays cut from the
+``0be5276`` run's database, with 479 rerouted nets.
+
 .. list-table::
    :header-rows: 1
 

@@ -299,3 +299,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - not run
      - n/a
      - n/a
+   * - Third release run of both configurations, with the views of the ``0be5276`` run
+     - ``f5a65bf``
+     - fresh clone, empty ``build/`` and ``HOME``, nothing beside its detailed routing but two DRC seed runs (one core each, first in line for the out-of-memory killer): release 1.0 rebuilt to GDS and views, ECO, hold and fill, GDS and views; ``latur_sc`` with the release bars: PASS (31 passed); ``latur_sc_background`` with the release bars: FAIL on goals alone (nets_rerouted 480), rebuilt passed; power and IR at FF; own checks 6 of 6 on both; two hand-off sets of 30 files
+     - +4.3 (sign-off, SS, both)
+     - 0
+     - +8.1 (sign-off, FF, both)
+     - 0
+     - 0 beyond stock markers, on 82 of 408 windows each
+     - 17,363 and 17,394 (cells 11,745 and 11,776)
+     - release_run_f5a65bf.txt, release_run_f5a65bf_own_checks.txt, background_eco.rst

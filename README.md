@@ -64,6 +64,19 @@ both configurations, the own checks passed 6 of 6 on both databases
 (30 files each; `make background-handoff` for release 1.1). The release 1.1
 table is below the release 1.0 table; its figures come from that run.
 
+A third release run, `make signoff SIGNOFF_ARGS=--release` on a fresh clone
+of commit `f5a65bf` with an empty `build/` and an empty `HOME` (2026-12-25,
+20:42 to 22:48 UTC, `runs/release_run_f5a65bf.txt`), judged a fresh rebuild
+against the committed release 1.1 views: `SIGNOFF PASS latur_sc: 31
+passed` again, and `SIGNOFF FAIL latur_sc_background (not signed off): 31
+passed; failed: goals`, with `rebuilt` passing and the goal
+`nets_rerouted` at 480. Its other release 1.1 figures equal the table's but
+for setup (+4.35 ps against +4.32 ps); power and IR passed at FF, the own
+checks passed 6 of 6 on both databases
+(`runs/release_run_f5a65bf_own_checks.txt`), and both hand-off sets have 30
+files. Release 1.1 stays cut from the database of the `0be5276` run, which
+has the better figure of the missed goal (479).
+
 ![Release 1.1 layout](runs/background_routed.png)
 
 The release 1.1 database of that run, with the 225 cells whose names hold
@@ -119,7 +132,7 @@ release 1.0's. Before this run the development build of commit `5774de6` gave fi
 | Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged, new sinks listed | n/a | passes |
 | Cells added / moved / removed | at most 250 / 0 / 0 (goals, from the plan) | n/a | 231 / 0 / 0 (3 resized by Vt swaps) |
 | Nets rerouted | at most 400 (goal, from the plan) | n/a | **479, missed** (31,489 when every net was routed again) |
-| Hand-off views rebuilt | equal, Liberty within 1% | pass | pass with the views of commit `2a0c917`; failed in the release run with the development build's views |
+| Hand-off views rebuilt | equal, Liberty within 1% | pass | pass with the views of commit `2a0c917`, also in the fresh release run of `f5a65bf`; failed in the release run of `0be5276` with the development build's views |
 | Power at SS and FF | none set | 95.4 mW, 111.9 mW | 95.5 mW, 112.1 mW |
 | Registers, placed cells | none set | 10,858, 91,130 | 10,904, 91,361 |
 
@@ -167,7 +180,8 @@ with the release 1.1 configuration's design, bench, coverage and mutants.
 Open:
 
 - `latur_sc_background:goals:nets_rerouted` in `signoff/pending`: 479 nets
-  in the release run (484 in the development build) against at most 400.
+  in the release run of `0be5276` (480 in that of `f5a65bf`, 484 in the
+  development build) against at most 400.
   The plan grew to 351 touched nets with the scan link buffers, and the
   router rerouted the rest next to the new cells. Of six ECO runs, two that
   kept the untouched wires stopped with DRT-1231 on one scan enable pin,
@@ -175,14 +189,12 @@ Open:
   routes that pin's net again too, is the ECO database
   (`runs/background_eco.rst`).
 - Release 1.1 is cut but not signed off: with the release bars its
-  configuration fails on that goal, and its release run also failed
-  `rebuilt` on the views that were committed then (replaced in `2a0c917`).
-  A second release run, of `2a0c917`, stopped at 18:28 in its detailed
-  routing when the kernel's out-of-memory killer ended the router, which
-  needs about 32 GB, while seven DRC seed runs ran beside it; so no fresh
-  rebuild has been judged with the committed views of release 1.1, only the
-  first release run's build (`runs/background_release_check.txt`: failed
-  on `goals` alone).
+  configuration fails on that goal. Its first release run (of `0be5276`)
+  also failed `rebuilt` on the views that were committed then (replaced in
+  `2a0c917`); a second, of `2a0c917`, was stopped at 18:28 by the kernel's
+  out-of-memory killer while seven DRC seed runs ran beside its router; the
+  third, of `f5a65bf`, failed on the goal alone (480 nets) and passed
+  `rebuilt` with the committed views.
 - DRC windows: the sign-off check's own draws reached 362 of the 408
   windows of the release 1.0 GDS over seeds 0 to 37, and 350 of the release
   1.1 GDS over seeds 0 to 25 (`runs/drc_seeds.rst`), with no marker beyond
@@ -201,15 +213,24 @@ Open:
   (`u_address_stage.last_valid[4]`, SE) whose net it routes again; the
   release run's rebuild routed clean with it, but a rebuild whose router
   stops on another pin would need that pin added.
-- Release runs of the same flow are not bit-identical: the tree stage's
-  placement steps left four cells of the release 1.0 build in other
-  orientations in the release run of `0be5276`, and a third run (of
-  `2a0c917`) differed from both again (the placed databases of all three
-  were identical, the tree stage's were not). The wiring, the SPEF and the
-  views follow, with equal timing. The release 1.0 views stayed within the
-  `rebuilt` check's 1%; the release 1.1 views did not (up to 3.9% on one
-  input constraint), so a later fresh rebuild can fail `rebuilt` for
-  release 1.1 again.
+- Release runs of the same flow are not bit-identical. The placed databases
+  of the release runs of `6d79d00`, `0be5276`, `2a0c917` and `f5a65bf` were
+  identical; in the tree stage the logs agree line for line up to the
+  mirroring step after the last legalisation (`optimize_mirroring`), which
+  starts from the same HPWL (346,986.0 um) in every run and mirrored
+  35,615, 35,617, 35,616 and 35,616 cells in the runs of `6d79d00`,
+  `0be5276`, `2a0c917` and `f5a65bf`. In the public OpenROAD source read here (`OptMirror.cpp`, not
+  necessarily the installed build's), that step sorts nets by HPWL from a
+  hash map keyed by their addresses, so nets of equal HPWL come in an order
+  that can change from run to run; running the step again on a finished
+  tree database gave the same 5,741 mirrors in five processes, with and
+  without address randomisation, so the cause is likely but not shown. The
+  wiring, the SPEF and the views follow, with timing equal to 0.03 ps. The
+  release 1.0 views stayed within the `rebuilt` check's 1% in every run;
+  the release 1.1 views of the development build did not (up to 3.9% on
+  one input constraint), those of the `0be5276` run did in the `f5a65bf`
+  run, so a later fresh rebuild can still fail `rebuilt` for release 1.1.
+  The base flow is frozen and was not changed.
 
 - Two drawn mutants survive: a propagate bit of the depth magnitude adder
   (`latur_sc_prefix_adder.sv`, for a positive depth its inputs make every
