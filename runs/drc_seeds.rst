@@ -38,7 +38,10 @@ Release 1.0 GDS
 
 The GDS is the release build's of commit ``6d79d00`` (``final.gds``, SHA-1
 ``0ca4dce29e20...``). Seeds 0 to 37 ran at two at a time with ``-j 2`` each,
-18 to 28 minutes a seed.
+18 to 28 minutes a seed. Seeds 38 to 43, 48 to 56 and 72 to 78 ran later
+(2026-12-25 and 26) with ``-j 1`` each, at up to seven at a time beside the
+same number on the ECO GDS, 35 to 43 minutes a seed; the seeds between were
+started and stopped unfinished, and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +280,147 @@ The GDS is the release build's of commit ``6d79d00`` (``final.gds``, SHA-1
      - 362
      - 0
      - 28,574
+   * - 38
+     - 82
+     - 1
+     - 363
+     - 0
+     - 27,468
+   * - 39
+     - 82
+     - 0
+     - 363
+     - 0
+     - 26,960
+   * - 40
+     - 82
+     - 1
+     - 364
+     - 0
+     - 27,873
+   * - 41
+     - 82
+     - 2
+     - 366
+     - 0
+     - 27,754
+   * - 42
+     - 82
+     - 0
+     - 366
+     - 0
+     - 28,312
+   * - 43
+     - 82
+     - 1
+     - 367
+     - 0
+     - 27,378
+   * - 48
+     - 82
+     - 0
+     - 367
+     - 0
+     - 28,021
+   * - 49
+     - 82
+     - 0
+     - 367
+     - 0
+     - 29,150
+   * - 50
+     - 82
+     - 0
+     - 367
+     - 0
+     - 28,628
+   * - 51
+     - 82
+     - 1
+     - 368
+     - 0
+     - 28,275
+   * - 52
+     - 82
+     - 0
+     - 368
+     - 0
+     - 26,945
+   * - 53
+     - 82
+     - 0
+     - 368
+     - 0
+     - 28,418
+   * - 54
+     - 82
+     - 1
+     - 369
+     - 0
+     - 27,895
+   * - 55
+     - 82
+     - 1
+     - 370
+     - 0
+     - 27,298
+   * - 56
+     - 82
+     - 1
+     - 371
+     - 0
+     - 27,977
+   * - 72
+     - 82
+     - 0
+     - 371
+     - 0
+     - 27,160
+   * - 73
+     - 82
+     - 0
+     - 371
+     - 0
+     - 28,280
+   * - 74
+     - 82
+     - 0
+     - 371
+     - 0
+     - 27,486
+   * - 75
+     - 82
+     - 0
+     - 371
+     - 0
+     - 27,935
+   * - 76
+     - 82
+     - 1
+     - 372
+     - 0
+     - 28,289
+   * - 77
+     - 82
+     - 0
+     - 372
+     - 0
+     - 27,363
+   * - 78
+     - 82
+     - 0
+     - 372
+     - 0
+     - 27,886
 
-Thirty-eight draws covered 362 of the 408 windows. Every seed passed with
+Sixty draws (seeds 0 to 43, 48 to 56 and 72 to 78) covered 372 of the 408
+windows (``windows_all.txt`` of the tally; 362 after the first thirty-eight,
+seeds 0 to 37). The 36 windows still undrawn are all among the 46 that
+``scripts/drc_undrawn.py`` checked below. Every seed passed with
 no marker beyond the rules that stock blocks break too, so nothing needed a
 fix. New windows came slowly after seed 10 (none at seeds 25, 28 to 30, 35
-and 36), since the 46 windows left are those with the least signal wire:
+and 36, and at 13 of the 22 later seeds), since the windows left are those
+with the least signal wire:
 over the SRAM columns (columns 7, 10, 13 and 16) and at the die's corners and
 left edge. For seed 11 the first version of ``drc_windows.py`` had stopped
 with ``DRC WINDOWS FAIL``
@@ -312,8 +451,9 @@ The 67 rules beyond the stock ones that the deck marked (select, gate, well,
 via and metal width and enclosure rules) had 0 markers inside the windows,
 all in the 1 um margin that the cut adds; their lines, and that of the stock rule M1.S.6 (5 over
 the cut, 0 inside), are left out above. So every window of the release 1.0
-GDS has had the kit's deck: 362 by the sign-off check's draws and 46 by this
-stand-in, which is not the sign-off check.
+GDS has had the kit's deck: 372 by the sign-off check's draws (362 when this
+stand-in ran) and the other 36 by this stand-in, which is not the sign-off
+check.
 
 The first five seeds gave the same draws on the GDS of the fresh rebuild of
 ``471dee6``, which differs from the release's by 0.8 um of wire and 2 vias,
@@ -328,7 +468,10 @@ The GDS is the release 1.1 ECO database's of the release run of commit
 draw; seeds 1 to 25 ran by
 ``signoff run signoff/latur_sc_background.toml --only drc --seed N`` from
 that run's checkout, seeds 1 to 4 two at a time and seeds 5 to 25 seven at a
-time, each with ``-j 2`` (19 to 27 minutes a seed).
+time, each with ``-j 2`` (19 to 27 minutes a seed). Seeds 26 to 31, 36 to 44
+and 60 to 66 ran later with ``-j 1`` each, at up to seven at a time beside
+the release 1.0 seeds, 36 to 43 minutes a seed; the seeds between were
+started and stopped unfinished, and are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +638,143 @@ time, each with ``-j 2`` (19 to 27 minutes a seed).
      - 350
      - 0
      - 27,979
+   * - 26
+     - 82
+     - 1
+     - 351
+     - 0
+     - 27,157
+   * - 27
+     - 82
+     - 2
+     - 353
+     - 0
+     - 27,959
+   * - 28
+     - 82
+     - 0
+     - 353
+     - 0
+     - 28,822
+   * - 29
+     - 82
+     - 0
+     - 353
+     - 0
+     - 28,012
+   * - 30
+     - 82
+     - 0
+     - 353
+     - 0
+     - 27,680
+   * - 31
+     - 82
+     - 1
+     - 354
+     - 0
+     - 28,110
+   * - 36
+     - 82
+     - 0
+     - 354
+     - 0
+     - 28,204
+   * - 37
+     - 82
+     - 2
+     - 356
+     - 0
+     - 28,643
+   * - 38
+     - 82
+     - 1
+     - 357
+     - 0
+     - 27,441
+   * - 39
+     - 82
+     - 2
+     - 359
+     - 0
+     - 27,048
+   * - 40
+     - 82
+     - 2
+     - 361
+     - 0
+     - 27,760
+   * - 41
+     - 82
+     - 2
+     - 363
+     - 0
+     - 27,781
+   * - 42
+     - 82
+     - 0
+     - 363
+     - 0
+     - 28,372
+   * - 43
+     - 82
+     - 1
+     - 364
+     - 0
+     - 27,447
+   * - 44
+     - 82
+     - 0
+     - 364
+     - 0
+     - 27,771
+   * - 60
+     - 82
+     - 0
+     - 364
+     - 0
+     - 28,413
+   * - 61
+     - 82
+     - 3
+     - 367
+     - 0
+     - 27,762
+   * - 62
+     - 82
+     - 0
+     - 367
+     - 0
+     - 27,697
+   * - 63
+     - 82
+     - 0
+     - 367
+     - 0
+     - 27,906
+   * - 64
+     - 82
+     - 2
+     - 369
+     - 0
+     - 27,339
+   * - 65
+     - 82
+     - 0
+     - 369
+     - 0
+     - 27,421
+   * - 66
+     - 82
+     - 0
+     - 369
+     - 0
+     - 27,530
 
-Twenty-six draws covered 350 of the 408 windows, and every seed passed with
-no marker beyond the stock rules. The 58 undrawn windows
-had ``scripts/drc_undrawn.py``:
+Forty-eight draws (seeds 0 to 31, 36 to 44 and 60 to 66) covered 369 of the
+408 windows (350 after the first twenty-six, seeds 0 to 25), and every seed
+passed with no marker beyond the stock rules. The 39 windows still undrawn
+are all among the 58 that ``scripts/drc_undrawn.py`` checked after seed 25:
 
 .. code-block:: text
 
@@ -521,8 +797,8 @@ had ``scripts/drc_undrawn.py``:
 The 68 rules beyond the stock ones that the deck marked had 0 markers inside
 the windows (all lay in the 1 um margin that the cut adds); their lines are
 left out above, as is the deck's command line. So every window of the release 1.1 GDS has had the
-kit's deck: 350 by the sign-off check's draws and 58 by this stand-in, which
-is not the sign-off check. The run took about 15 minutes beside CI.
+kit's deck: 369 by the sign-off check's draws and the other 39 by this
+stand-in, which is not the sign-off check. The run took about 15 minutes beside CI.
 
 Earlier draws on the development build's ECO GDS (attempt 6, built on the
 release 1.0 build rather than on the release run's rebuild), seeds 0 to 4,

@@ -99,7 +99,7 @@ around the two lower middle SRAM banks (`make background-picture`).
 | SLVT share | at most 25% of cells | 18.82% of the routed cells | `scripts/vt_share.tcl` on the final database |
 | Static IR drop at SS | 3% per rail | 1.52% (9.6 mV, VSS), fed at the modelled M8 crossings | sign-off ir (`runs/ir_corners.rst`) |
 | Static IR drop at FF | 3% per rail | 1.56% (12.0 mV, VSS) | sign-off ir with `-D power_corner=FF` |
-| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the stock rules on 82 windows in the release run, and on 362 of 408 windows over seeds 0 to 37 on the release GDS; the other 46 windows by the kit's deck through `scripts/drc_undrawn.py` (not the sign-off check), no marker beyond the stock rules; LVS trace clean; 0 router violations | sign-off drc (seeds in `runs/drc_seeds.rst`), lvs, routing |
+| DRC, LVS, routing | no error beyond a stock block's | 0 DRC beyond the stock rules on 82 windows in the release run, and on 372 of 408 windows over 60 seeds (0 to 43, 48 to 56, 72 to 78) on the release GDS; the other 36 windows by the kit's deck through `scripts/drc_undrawn.py` (not the sign-off check), no marker beyond the stock rules; LVS trace clean; 0 router violations | sign-off drc (seeds in `runs/drc_seeds.rst`), lvs, routing |
 | Throughput | at least 0.75 pixels per lane cycle | 0.968 (`LANES` = 1); 0.810 in the workload at two lanes | sign-off bench; `scripts/two_lane_bench.sh` |
 | Lane conflicts at `LANES` = 2 | the prefix rule, model's counts | 11 of 11 runs, 16,364 conflicting groups checked | `scripts/two_lane_bench.sh` (own checks, CI) |
 | Outline | at most 38,477 um² (frozen at 46% utilization) | 38,476.2 um² (232.092 x 165.78 um) | sign-off goals, placement |
@@ -125,7 +125,7 @@ release 1.0's. Before this run the development build of commit `5774de6` gave fi
 | Slew, capacitance | 0.32 ns | 0.2999 ns SS, 0.2936 ns FF | 0.2997 ns SS, 0.2948 ns FF |
 | Clock tree | none set | 328 ps, skew 41.8 ps, clock slew 29.1 ps | 329 ps, skew 42.1 ps, clock slew 33.1 ps (46 new sinks on existing leaves) |
 | Static IR drop at SS and FF | 3% | 1.52%, 1.56% | 1.52% (9.6 mV), 1.56% (12.0 mV), both on VSS |
-| DRC, LVS, routing | no error beyond a stock block's | clean; 362 of 408 windows drawn over 38 seeds, the other 46 by `scripts/drc_undrawn.py` | 0 beyond the stock rules on 350 of 408 windows over seeds 0 to 25, the other 58 by `scripts/drc_undrawn.py` (not the sign-off check) with none beyond the stock rules; LVS clean, 0 router violations |
+| DRC, LVS, routing | no error beyond a stock block's | clean; 372 of 408 windows drawn over 60 seeds, the other 36 by `scripts/drc_undrawn.py` | 0 beyond the stock rules on 369 of 408 windows over 48 seeds (0 to 31, 36 to 44, 60 to 66), the other 39 by `scripts/drc_undrawn.py` (not the sign-off check) with none beyond the stock rules; LVS clean, 0 router violations |
 | Equivalence | netlist against RTL | passes | equiv and rtl pass against the patched RTL |
 | Bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | pass; 100%, 99.8%; 29/30, 19/20 | pass with five BG cases; 100%, 99.9%; 29/30, 19/20 |
 | Throughput | at least 0.75 | 0.968 | 0.968 |
@@ -195,12 +195,12 @@ Open:
   out-of-memory killer while seven DRC seed runs ran beside its router; the
   third, of `f5a65bf`, failed on the goal alone (480 nets) and passed
   `rebuilt` with the committed views.
-- DRC windows: the sign-off check's own draws reached 362 of the 408
-  windows of the release 1.0 GDS over seeds 0 to 37, and 350 of the release
-  1.1 GDS over seeds 0 to 25 (`runs/drc_seeds.rst`), with no marker beyond
-  the stock rules. A seed takes 18 to 28 minutes here, and the
-  windows left have so little signal wire that a seed finds about one new
-  window. The windows that no draw reached were checked by the kit's own
+- DRC windows: the sign-off check's own draws reached 372 of the 408
+  windows of the release 1.0 GDS over 60 seeds, and 369 of the release 1.1
+  GDS over 48 seeds (`runs/drc_seeds.rst`), with no marker beyond the stock
+  rules. A seed takes 18 to 43 minutes here, and the windows left have so
+  little signal wire that most later seeds find none (13 of the last 22 on
+  the release 1.0 GDS). The windows that no draw reached were checked by the kit's own
   deck through `scripts/drc_undrawn.py`, with no marker beyond the stock
   rules; that stand-in is not the sign-off check.
 
@@ -242,9 +242,9 @@ Open:
   exercised by `case=edges` (302 cycles) and the back-end unit test.
 - The SRAM clock pins land between 4 and 61 ps before the flops' mean
   arrival, not a steady 40 ps; hold at FF passes with +8.1 ps.
-- The sign-off DRC check drew 362 of the die's 408 windows of the release
-  1.0 GDS over seeds 0 to 37, and 350 of the release 1.1 GDS over seeds 0
-  to 25; the other windows (46 and 58) had only
+- The sign-off DRC check drew 372 of the die's 408 windows of the release
+  1.0 GDS over 60 seeds, and 369 of the release 1.1 GDS over 48 seeds; the
+  other windows (36 and 39) had only
   the kit's deck through an own script (`runs/drc_seeds.rst`).
 - The setup margin is small (+4.3 ps at SS). The route stage repairs nothing
   after global routing. The ECO stage pads the endpoints under 8 ps of hold
