@@ -229,10 +229,19 @@ $(eval $(call content_stamp,background_sources,$(RTL_FILES) $(wildcard $(PROJECT
 	$(wildcard $(PROJECT)/tb/*.sv) $(BG_PATCHES)))
 $(eval $(call content_stamp,background_synth,flow/config.mk $(FUNC_SDC)))
 $(eval $(call content_stamp,background_plan,eco/background/cones.py eco/background/dump_netlist.tcl flow/setup.tcl))
-$(eval $(call content_stamp,background_route,eco/background/background.tcl flow/setup.tcl flow/eco_common.tcl \
+$(eval $(call content_stamp,background_route,eco/background/background.tcl eco/background/hold_route.tcl \
+	eco/background/check_route.tcl eco/background/wires.tcl eco/background/slew.tcl flow/setup.tcl flow/eco_common.tcl \
 	$(FUNC_SDC)))
 
-.PHONY: background background-sources background-views background-handoff background-picture
+# The ECO's way of detailed routing (background.tcl): in_place, which built the release 1.1 database, or hold. A
+# stamp of its own makes a change of it rebuild the ECO stage.
+BG_ROUTE ?= in_place
+$(STAMPS)/background_mode.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "BG_ROUTE $(BG_ROUTE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: BG_ROUTE is $(BG_ROUTE)"; fi
+
+.PHONY: background background-sources background-views background-handoff background-picture background-wire-test
 background: $(BG)/final.gds
 background-sources: $(BG_SRC)/patched
 
@@ -262,9 +271,12 @@ $(BG)/edits.json: $(OUT)/synth.v $(BG)/synth.v $(OUT)/5_4_hold.odb $(STAMPS)/bac
 	eco/background/cones.py $(BG)/release.dump $(BG)/patched.dump $(BG)/database.dump $@ \
 		--lib-dir $(PLATFORM_DIR)/lib/NLDM 2>&1 | tee $(BG)/logs/6_0_cones.log
 
-# New cells placed and routed in the release's routed database, then the release's hold and fill stages
-$(BG)/5_3_eco.odb: $(BG)/edits.json $(OUT)/5_4_hold.odb $(STAMPS)/background_route.sha1
-	$(BG_STAGE_ENV) $(OPENROAD) eco/background/background.tcl 2>&1 | tee $(BG)/logs/6_2_background.log
+# New cells placed and routed in the release's routed database, a driver to SLVT where a pin comes near the slew
+# limit (slew.tcl), then the release's hold and fill stages
+$(BG)/5_3_eco.odb: $(BG)/edits.json $(OUT)/5_4_hold.odb $(STAMPS)/background_route.sha1 $(STAMPS)/background_mode.txt
+	BG_ROUTE=$(BG_ROUTE) $(BG_STAGE_ENV) $(OPENROAD) eco/background/background.tcl 2>&1 \
+		| tee $(BG)/logs/6_2_background.log
+	$(BG_STAGE_ENV) $(OPENROAD) eco/background/slew.tcl 2>&1 | tee $(BG)/logs/6_3_background_slew.log
 
 $(BG)/5_4_hold.odb: $(BG)/5_3_eco.odb $(STAMPS)/hold.sha1
 	$(BG_STAGE_ENV) $(OPENROAD) flow/hold.tcl 2>&1 | tee $(BG)/logs/5_4_hold.log
@@ -304,6 +316,13 @@ background-picture: $(BG)/routed.png
 
 $(BG)/routed.png: $(BG)/final.odb eco/background/picture.tcl
 	PICTURE_DB=$(BG)/final.odb PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) eco/background/picture.tcl
+
+# The checks that background.tcl makes on copied wires and on the router's reports, each on a good and a bad input,
+# on the routed release 1.0 database
+background-wire-test: $(OUT)/5_4_hold.odb
+	mkdir -p $(BG)/logs
+	TEST_DB=$(OUT)/5_4_hold.odb TEST_OUT=$(BG)/wire_test $(OPENROAD) eco/background/test_wires.tcl 2>&1 \
+		| tee $(BG)/logs/wire_test.log
 
 # Hand-off set of release 1.1, gathered as that of release 1.0 from the ECO's database and its sign-off runs
 BG_SIGNOFF_RUN := $(BUILD)/signoff/$(DESIGN)_background

@@ -369,3 +369,83 @@ VSS) and the own checks 6 of 6 on both databases
    * - nets rerouted
      - n/a
      - 479
+
+Holding every other wire
+========================
+
+Attempts 1 to 6 routed the touched nets in the session that holds the
+release's database, where the router may rip up any wire next to a marker:
+attempt 6, the first release 1.1 database, rerouted about 130 nets besides
+the touched ones. Attempts 7 and 8 keep every other wire as it is. They ran
+on the development build, whose release 1.0 database is the rebuild of the
+release run of ``0be5276``, at 12 threads, and are selected by ``BG_ROUTE``
+in ``eco/background/background.tcl``; ``hold`` is now the default and
+``in_place`` gives attempt 6.
+
+The way, from the sign-off tool's closing notes: ``background.tcl`` writes
+the design after the incremental global route as DEF with every net's
+guides, and each round is a scratch session (``hold_route.tcl``) that reads
+the DEF, turns every routed signal net that it does not route into a special
+net whose special wires have the same shapes, and routes the rest in their
+guides. The router never rips up a special wire. Where a marker between a
+routed and a held net stays to the twentieth iteration, the next round
+routes that held net too. The routed nets' wires are then copied by names
+into the ECO database (``wires.tcl``) and compared with their source twice,
+opcode by opcode and in the DEF writer's text. The same holding in the
+session that had read the release's database routed, then stopped as the
+router wrote its access points back:
+
+.. code-block:: text
+
+   [ERROR DRT-0300] Preferred access point is not found
+
+``make background-wire-test`` runs each of these checks on a good and on a
+bad input: copies of 21 nets that hold every opcode the router writes, one
+wire taken off, a DEF without a sought net, and router reports with an
+unknown line, an unknown source or none (``runs/background_wire_test.txt``,
+9 of 9). The copy's branches for junctions, shorts, virtual wires, block
+vias, instance pins and ports are not exercised, since the router writes
+none of them here.
+
+Attempt 7 held every other wire at the legaliser's places. Round 1 went
+from 434 markers to 3 by its seventh iteration and kept them: three shorts
+on M2 between new nets and the held nets ``_040124_``, ``_082011_`` and
+``net7656``. Round 2 routed those three too, 354 nets in all, to 0 markers.
+The stage took 751 s against 1,166 in place, with setup +4.3 ps and hold
+-2.0 ps before the hold stage (27 swaps). The sign-off then passed
+``frozen`` and the goal ``nets_rerouted``, and failed ``lvs`` (30 shorts,
+among them held nets to the inside of new flops, such as ``_004764_`` to
+``u_address_stage.issue_background[6]``), ``routing`` (90 shorts and 85
+spacing markers on M2 to M4, between held nets and new cells or new nets)
+and ``drc`` (M2.S.6 and M3.S.6, corner to corner). Two causes:
+
+- The wire path iterator that made the special wires leaves out a wire's
+  patch rectangles (``RECT``), so the router did not see held patches.
+- The router checks no fixed shape against another. A held wire across a
+  new cell's pins or obstructions is such a pair. Every one of the 57 held
+  nets that crossed a new cell's shapes did so on M2 over a new scan flop:
+  ``SDFHx1`` has M2 on five of its seven tracks across most of its width.
+
+Attempt 8 holds the patch rectangles too, and before the global route moves
+each new cell whose shapes on M1, V1 or M2 come within 40 nm of another
+net's wire (M2's spacing is 18 nm, its end-of-line rules 25 and 31 nm) to the
+site within 10 um, in x and in y, where the fewest nets not yet released do
+so, and routes those nets from the first round (``move_off_wires``). No
+site within 20 um kept a new scan flop clear of every wire. 59 cells moved,
+the new cells now lie up to 24.6 um from their planned places, and 7 nets
+were released there. Round 1 went from 503 markers to 2 and round 2 routed
+360 nets to 0 markers, with setup +4.3 ps and hold -2.3 ps.
+
+The hold stage then stopped on slew: six pins of the held net ``net8557``
+(a ``BUFx2`` driving 11 loads over 72 by 71 um) reached 317.8 to 323.1 ps
+against the flow's 310, since new wires beside it raised its extracted wire
+capacitance from 28.23 to 31.06 fF. The ECO now moves such a net's driver
+to SLVT, same footprint and pins. Done in the ECO's own session, that
+swap's database, written after the extraction, failed the sign-off ``lvs``
+item ``gds/wires``: 15 M2 wires of the database were missing from the GDS.
+The extractor had re-encoded every wire in that session. On
+``_001190_``, one of the 15, the missing M2 piece came after a via within
+one path, where the release's DEF writes it as a path of its own; the other
+14 were not looked at. The
+swap is now a session of its own (``slew.tcl``) on the written database
+and its SPEF.

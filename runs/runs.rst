@@ -309,3 +309,23 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 0 beyond stock markers, on 82 of 408 windows each
      - 17,363 and 17,394 (cells 11,745 and 11,776)
      - release_run_f5a65bf.txt, release_run_f5a65bf_own_checks.txt, background_eco.rst
+   * - Release 1.1 ECO, attempt 7: every other wire held in scratch sessions, cells where the legaliser put them
+     - working tree on ``8fcd9e0``, development build (release 1.0 rebuild of the ``0be5276`` run)
+     - ECO stage (two rounds, 354 nets routed, 0 markers), hold and fill stages, GDS, views, sign-off: FAIL on lvs (30 shorts), routing (held wires against new cells) and drc (M2.S.6, M3.S.6); frozen and the goal nets_rerouted passed
+     - +4.3 (stage, SS)
+     - n/a
+     - -2.0 (stage, FF, before the hold stage)
+     - 0
+     - M2.S.6, M3.S.6 beyond the stock rules
+     - n/a
+     - background_eco.rst
+   * - Release 1.1 ECO, attempt 8, first and second runs: patches held, new cells moved off the wires
+     - working tree on ``8fcd9e0``, development build
+     - first: ECO stage clean (360 nets), stopped at the hold stage on slew (net8557, 323.1 ps); second, with the driver to SLVT in the ECO session: sign-off FAIL on lvs and drc (15 M2 wires missing from the GDS), routing (patches lost) and goals (63,151 nets), from a database written after extraction
+     - +4.3 (stage, SS)
+     - n/a
+     - -2.3 (stage, FF, before the hold stage)
+     - 0
+     - not judged
+     - n/a
+     - background_eco.rst

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/eco_common.tcl
+source eco/background/wires.tcl
 package require json
 
 # Load the release's routed design, before fill, at both corners
@@ -21,6 +22,14 @@ set handle [open $out/edits.json]
 set plan [json::json2dict [read $handle]]
 close $handle
 utl::info FLW 300 "Edit list: [dict get $plan summary]."
+
+# Detailed routing. BG_ROUTE selects the way: in_place (the default, which built the release 1.1 database) routes the
+# touched nets among the kept wires in this session; hold moves new cells off the wires of other nets and routes the
+# touched nets in scratch sessions that hold every other wire (runs/background_eco.rst, attempts 6 to 8).
+set route_mode [expr {[info exists ::env(BG_ROUTE)] ? $::env(BG_ROUTE) : "in_place"}]
+if {$route_mode ni {in_place hold}} {
+    utl::error FLW 339 "BG_ROUTE is $route_mode: in_place or hold."
+}
 
 # Guide every net as the route stage did, then open an incremental round for the edits
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -143,6 +152,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Holding every other wire, move each new cell whose shapes on M1, V1 or M2 come within 40 nm of another net's wire
+# to the nearest site within 10 um where the fewest such nets do, and route those nets too: the router sees no
+# conflict between a held wire and a cell's pins or obstructions. 40 nm covers M2's spacing (18 nm), end-of-line
+# spacing (25 nm) and end-to-end rule (31 nm).
+set own_nets [dict create]
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set own_nets [$net getName] 1
+        }
+    }
+}
+foreach edit [dict get $plan edits] {
+    dict set own_nets [dict get $edit net] 1
+}
+if {$route_mode eq "hold"} {
+    lassign [move_off_wires $block $added $own_nets 40 10000] moved near_nets
+    utl::info FLW 341 "Moved [llength $moved] new cells off the wires of other nets: $moved."
+    utl::info FLW 342 "[llength $near_nets] nets have wires within 40 nm of a new cell's shapes: $near_nets."
+    check_placement -verbose
+}
+
 # Report how far the legaliser moved each new cell from its planned place
 set worst 0
 foreach item [dict get $plan instances] {
@@ -174,35 +206,125 @@ estimate_parasitics -global_routing
 report_stage 6_1_background_global_route
 write_db $out/6_1_background_global_route.odb
 
-# Take the wires off the touched nets, and keep those of every other net
-set cleared 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+if {$route_mode eq "in_place"} {
+    # Take the wires off the touched nets, and keep those of every other net
+    set cleared 0
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
     }
-}
-utl::info FLW 313 "Wires taken off $cleared touched nets."
+    utl::info FLW 313 "Wires taken off $cleared touched nets."
 
-# Route the net of this scan enable pin again too. When the router rips up that net to clear violations next to the
-# new cells, it finds no access point for the pin among the kept wires and stops with DRT-1231, even with access
-# points computed for every instance first; routed from the start, the net finds one.
-foreach {instance pin} [list {u_address_stage.last_valid\[4\]$_SDFF_PP0_} SE] {
-    set net [[[$block findInst $instance] findITerm $pin] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # Route the net of this scan enable pin again too. When the router rips up that net to clear violations next to the
+    # new cells, it finds no access point for the pin among the kept wires and stops with DRT-1231, even with access
+    # points computed for every instance first; routed from the start, the net finds one.
+    foreach {instance pin} [list {u_address_stage.last_valid\[4\]$_SDFF_PP0_} SE] {
+        set net [[[$block findInst $instance] findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        utl::info FLW 314 "Wires taken off [$net getName] for $instance/$pin."
     }
-    utl::info FLW 314 "Wires taken off [$net getName] for $instance/$pin."
-}
 
-# Route the touched nets in detail among the kept wires
-detailed_route -output_drc $out/reports/6_2_background_drc.rpt -save_guide_updates -verbose 1
-set report [open $out/reports/6_2_background_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
-close $report
-if {$markers} {
-    utl::error FLW 311 "The detailed router left $markers violations ($out/reports/6_2_background_drc.rpt)."
+    # Route the touched nets in detail among the kept wires
+    detailed_route -output_drc $out/reports/6_2_background_drc.rpt -save_guide_updates -verbose 1
+    set report [open $out/reports/6_2_background_drc.rpt]
+    set markers [regexp -all {violation type} [read $report]]
+    close $report
+    if {$markers} {
+        utl::error FLW 311 "The detailed router left $markers violations ($out/reports/6_2_background_drc.rpt)."
+    }
+} elseif {$route_mode eq "hold"} {
+    # Take the wires off the touched nets
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+    # Route the touched nets in detail while every other wire is held. In place, the router rips up and reroutes
+    # neighbours of the new cells to clear its markers (about 130 nets in the earlier runs), and one scan enable net then
+    # found no access point (DRT-1231). Here each round is a scratch session (hold_route.tcl) that sees every wire but
+    # those of the nets it routes as fixed special wires. Where a marker stays between a routed net and a held one, the
+    # held net is released and routed in the next round as well. The routed nets' wires are then copied into this
+    # database, so every other net keeps the very wires of the release.
+    write_def $out/6_1_background.def
+    write_guides $out/6_1_background.guide
+    set released $near_nets
+    set route [concat $touched $released]
+    set rounds 8
+    for {set round 1} {1} {incr round} {
+        set handle [open $out/6_2_route_$round.txt w]
+        puts $handle [join $route "\n"]
+        close $handle
+        set env_list [list ROUTE_DEF=$out/6_1_background.def ROUTE_GUIDES=$out/6_1_background.guide \
+            ROUTE_NETS=$out/6_2_route_$round.txt ROUTE_DB=$out/6_2_route_$round.odb \
+            ROUTE_DRC=$out/reports/6_2_background_drc_$round.rpt]
+        utl::info FLW 323 "Round $round: routing [llength $route] nets, [llength $released] of them released held nets."
+        exec env {*}$env_list openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+            eco/background/hold_route.tcl >@ stdout 2>@ stderr
+        set markers [route_markers $out/reports/6_2_background_drc_$round.rpt]
+        set where "the router's markers"
+        if {![llength $markers]} {
+            # Copy the routed nets' wires from the round's database, and check each copy against its source
+            set scratch [odb::dbDatabase_create]
+            odb::read_db $scratch $out/6_2_route_$round.odb
+            set scratch_block [[$scratch getChip] getBlock]
+            foreach name $route {
+                copy_wire [$scratch_block findNet $name] [$block findNet $name]
+            }
+            compare_wires $scratch_block $block $route
+            compare_def_wiring $scratch_block $block $route $out/6_2_route_$round.def $out/6_2_copied.def
+            odb::dbDatabase_destroy $scratch
+            utl::info FLW 326 "Round $round: copied the wires of [llength $route] nets ([llength $released] released\
+                held nets)."
+
+            # The router's checker on the copied design, every net routed as it is. Only its markers between a routed
+            # and a held net count: the release's own wiring gives this checker hundreds of markers, which the router
+            # left in the route stage and sign-off does not count, and a marker among routed nets alone would have
+            # stopped the round.
+            exec env CHECK_DEF=$out/6_2_copied.def CHECK_DRC=$out/reports/6_2_background_check_$round.rpt \
+                openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) eco/background/check_route.tcl \
+                >@ stdout 2>@ stderr
+            set markers {}
+            set alone 0
+            foreach marker [route_markers $out/reports/6_2_background_check_$round.rpt] {
+                set ours [lmap name [dict get $marker nets] {expr {$name in $route ? $name : [continue]}}]
+                set theirs [lmap name [dict get $marker nets] {expr {$name in $route ? [continue] : $name}}]
+                if {[llength $ours] && [llength $theirs]} {
+                    lappend markers $marker
+                } elseif {[llength $ours]} {
+                    incr alone
+                }
+            }
+            utl::info FLW 346 "Round $round: the checker gives [llength $markers] markers between routed and held nets,\
+                and $alone on routed nets alone."
+            if {![llength $markers]} {
+                break
+            }
+            set where "the checker's markers"
+        }
+        # Release the held nets that the markers name
+        set more {}
+        foreach marker $markers {
+            foreach name [dict get $marker nets] {
+                if {$name ni $route && [$block findNet $name] ne "NULL"} {
+                    lappend more $name
+                }
+            }
+        }
+        set more [lsort -unique $more]
+        utl::info FLW 324 "Round $round left [llength $markers] of $where; releasing [llength $more] held nets: $more."
+        if {$round == $rounds || ![llength $more]} {
+            utl::error FLW 311 "[llength $markers] of $where are left after round $round ($out/reports)."
+        }
+        lappend released {*}$more
+        lappend route {*}$more
+    }
 }
 global_connect
 write_db $out/5_3_eco.odb
@@ -216,5 +338,6 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_3_eco.spef
 read_spef -corner slow $out/5_3_eco.spef
 read_spef -corner fast $out/5_3_eco.spef
+
 report_stage 6_2_background_routed
 utl::info FLW 312 [format "Background ECO: setup %.1f ps, hold %.1f ps." [sta::worst_slack -max] [sta::worst_slack -min]]
