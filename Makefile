@@ -233,9 +233,9 @@ $(eval $(call content_stamp,background_route,eco/background/background.tcl eco/b
 	eco/background/check_route.tcl eco/background/wires.tcl eco/background/slew.tcl flow/setup.tcl flow/eco_common.tcl \
 	$(FUNC_SDC)))
 
-# The ECO's way of detailed routing (background.tcl): in_place, which built the release 1.1 database, or hold. A
-# stamp of its own makes a change of it rebuild the ECO stage.
-BG_ROUTE ?= in_place
+# The ECO's way of detailed routing (background.tcl): hold, or in_place, which built the release 1.1 database cut
+# from the release run of 0be5276. A stamp of its own makes a change of it rebuild the ECO stage.
+BG_ROUTE ?= hold
 $(STAMPS)/background_mode.txt: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "BG_ROUTE $(BG_ROUTE)" > $@.new

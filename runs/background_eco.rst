@@ -446,6 +446,94 @@ item ``gds/wires``: 15 M2 wires of the database were missing from the GDS.
 The extractor had re-encoded every wire in that session. On
 ``_001190_``, one of the 15, the missing M2 piece came after a via within
 one path, where the release's DEF writes it as a path of its own; the other
-14 were not looked at. The
-swap is now a session of its own (``slew.tcl``) on the written database
-and its SPEF.
+14 were not looked at. The swap is now a session of its own (``slew.tcl``)
+on the written database and its SPEF. The sign-off's routing check had
+noted as much: "no wire has a patch: extract_parasitics drops them, so write
+the database and the DEF before it"; that run's ``nets_rerouted`` was
+63,151.
+
+With the swap in its own session the sign-off passed ``lvs``, ``drc``,
+``frozen``, timing, slew, power and IR, and failed ``routing`` alone: 16
+corner-spacing markers on M2 and 26 on M3, each between a routed net and a
+held one. The router had not held its routes to corner spacing against the
+special wires. The router's own checker (``check_route.tcl``, ``check_drc``
+on the whole die, every net routed as it is), run on that copied design,
+gave the same 42 markers, 17 more on routed nets alone, and 708 among the
+release's own nets, which the route stage left and sign-off does not count.
+Each round now ends with that checker, and a marker between a routed and a
+held net releases the held net into the next round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed (released held nets)
+     - Router's markers left
+     - Checker's markers, routed against held
+     - Held nets released for the next round
+   * - 1
+     - 358 (7)
+     - 2
+     - not run
+     - 2
+   * - 2
+     - 360 (9)
+     - 0
+     - 42
+     - 40
+   * - 3
+     - 400 (49)
+     - 4
+     - not run
+     - 1
+   * - 4
+     - 401 (50)
+     - 0
+     - 13
+     - 13
+   * - 5
+     - 414 (63)
+     - 0
+     - 2
+     - 2
+   * - 6
+     - 416 (65)
+     - 0
+     - 1
+     - 1
+   * - 7
+     - 417 (66)
+     - 0
+     - 1
+     - 1
+   * - 8
+     - 418 (67)
+     - 0
+     - 0
+     - none: done
+
+The stage took 3,363 s at 12 threads, with eight rounds and the checker's
+2.5 minutes after each round that routed clean. The routed design gave
+setup +4.3 ps and hold -0.3 ps, the slew step moved ``place8557`` to SLVT
+again, and the hold stage swapped 10 flops to RVT (hold -0.3 to 8.0 ps).
+``signoff run signoff/latur_sc_background.toml --only frozen,goals`` on this
+build passed ``frozen`` (7 of 7) and gave 231 cells added, 0 moved, 0
+removed, 8 resized and **376 nets rerouted**, against 418 nets routed in
+the last round; the goals that need other checks' figures could not be
+judged in that run.
+
+With the pending row of that goal taken out of ``signoff/pending``, the
+whole ``signoff run signoff/latur_sc_background.toml -j 14`` on this build
+gave ``SIGNOFF PASS latur_sc_background: 32 passed; not applicable:
+antenna, levels`` (``runs/background_hold_signoff_run.txt``): setup +4.33 ps
+at SS, hold +8.0 ps at FF, IR 1.52% at SS, 0 DRC markers beyond the stock
+rules on its 82 windows, LVS and routing clean, and the views rebuilt equal
+to those now committed. That is a development build without the release
+bars; the power and IR checks at FF, the own checks and the hand-off set
+were not run on it, and no release run of the hold way has been made.
+Release 1.1 stays cut from the release run of ``0be5276`` (attempt 6).
+
+
+``runs/background_hold_routed.png`` is that build's database drawn by
+``eco/background/picture.tcl`` (the script of ``make background-picture``),
+with the 225 cells whose names hold ``background`` highlighted.

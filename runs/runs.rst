@@ -329,3 +329,13 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - not judged
      - n/a
      - background_eco.rst
+   * - Release 1.1 ECO, attempt 8, last run: slew step in its own session, eight rounds with the router's checker
+     - scripts of ``0fca50a`` with eight rounds, ``BG_ROUTE=hold`` from the environment; development build
+     - ECO stage (418 nets routed in the eighth round, 0 markers), slew step, hold and fill stages, GDS, views, sign-off (not the release bars): 31 passed, goals failed only on the stale pending row of nets_rerouted (376, met); power and IR at FF, own checks and hand-off not run
+     - +4.33 (sign-off, SS)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0
+     - 0 beyond stock markers, on 82 of 408 windows
+     - 17,394 (cells 11,776)
+     - background_eco.rst, background_hold_signoff_run.txt

@@ -23,10 +23,11 @@ set plan [json::json2dict [read $handle]]
 close $handle
 utl::info FLW 300 "Edit list: [dict get $plan summary]."
 
-# Detailed routing. BG_ROUTE selects the way: in_place (the default, which built the release 1.1 database) routes the
-# touched nets among the kept wires in this session; hold moves new cells off the wires of other nets and routes the
-# touched nets in scratch sessions that hold every other wire (runs/background_eco.rst, attempts 6 to 8).
-set route_mode [expr {[info exists ::env(BG_ROUTE)] ? $::env(BG_ROUTE) : "in_place"}]
+# Detailed routing. BG_ROUTE selects the way: hold (the default) moves new cells off the wires of other nets and
+# routes the touched nets in scratch sessions that hold every other wire; in_place routes them among the kept wires in
+# this session, as the release 1.1 database cut from the release run of 0be5276 was built (runs/background_eco.rst,
+# attempts 6 to 8).
+set route_mode [expr {[info exists ::env(BG_ROUTE)] ? $::env(BG_ROUTE) : "hold"}]
 if {$route_mode ni {in_place hold}} {
     utl::error FLW 339 "BG_ROUTE is $route_mode: in_place or hold."
 }

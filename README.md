@@ -45,10 +45,10 @@ and its views and then the ECO on that rebuild to GDS and its views
 (`runs/release_1_1_run.txt`). Release 1.1 is **cut but not signed off**:
 its configuration with the release bars gave `SIGNOFF FAIL
 latur_sc_background (not signed off): 30 passed; failed: rebuilt, goals`.
-The ECO's own goal `nets_rerouted` is missed (479 nets against at most 400,
-set from the first plan's estimate) after three different routing
-approaches, and stands in `signoff/pending`; the release bars admit no
-pending item. `rebuilt` failed because the committed views of release 1.1
+The ECO's own goal `nets_rerouted` is missed there (479 nets against at
+most 400, set from the first plan's estimate) after three different routing
+approaches; a fourth, below, meets it on a development build. The release
+bars admit no pending item. `rebuilt` failed because the committed views of release 1.1
 were the development build's, which differed from the release run's by up
 to 1.7 ps in four inputs' constraints; commit `2a0c917` replaced them with
 the release run's, and `signoff run signoff/latur_sc_background.toml --only
@@ -76,6 +76,29 @@ checks passed 6 of 6 on both databases
 (`runs/release_run_f5a65bf_own_checks.txt`), and both hand-off sets have 30
 files. Release 1.1 stays cut from the database of the `0be5276` run, which
 has the better figure of the missed goal (479).
+
+A fourth approach to the missed goal, `BG_ROUTE=hold`, is now the ECO's
+default way of routing (`runs/background_eco.rst`, attempts 7 and 8). It
+moves new cells off the wires of other nets and routes the touched nets in
+scratch sessions that hold every other wire as fixed special wires, with
+rounds that release a held net wherever the router's markers or its checker
+name it, and copies the routed wires back by name. On the development build
+(the release 1.0 rebuild of the `0be5276` run, with the scripts of this
+README's commit, the way then chosen through the environment), eight rounds
+routed 418 nets, and `signoff run signoff/latur_sc_background.toml -j 14`
+gave `31 passed; failed: goals`, where the one failed item was the pending
+row of `nets_rerouted` itself ("nothing fails under the pending row: remove
+the row"): 376 nets rerouted, within the goal of 400. With the row removed,
+the same run gave `SIGNOFF PASS latur_sc_background: 32 passed; not
+applicable: antenna, levels` (2026-12-26, 07:27 to 07:41 UTC,
+`runs/background_hold_signoff_run.txt`). That is a development build, not a release
+run: release 1.1 is **not re-cut** and stays the database of the `0be5276`
+run, which misses the goal (479). The next release run, of the hold way
+from a fresh clone, decides it; the power and IR checks at FF, the own
+checks and the hand-off set were not run on the hold way's database. The
+views in `views/background/` are now that build's, as `rebuilt` needs for
+the committed flow; the views of the cut release 1.1 are those of commit
+`8fcd9e0`.
 
 ![Release 1.1 layout](runs/background_routed.png)
 
@@ -115,26 +138,29 @@ around the two lower middle SRAM banks (`make background-picture`).
 
 Figures of the release run of commit `0be5276` (`build/signoff/latur_sc_background` and its FF run), beside
 release 1.0's. Before this run the development build of commit `5774de6` gave figures within 0.2 ps of these
-(clock skew 42.3 ps) and 484 rerouted nets (`runs/background_eco.rst`).
+(clock skew 42.3 ps) and 484 rerouted nets (`runs/background_eco.rst`). The last column is the hold way on the
+development build, judged by `signoff run signoff/latur_sc_background.toml -j 14` on 2026-12-26, not by a release
+run; "not run" marks what that build did not get.
 
-| target | limit or goal | release 1.0 | release 1.1 ECO |
-|---|---|---|---|
-| Setup, func, SS | 889 ps | +4.3 ps | +4.3 ps |
-| Hold at FF, flow's margin 8 ps | 0, and 8 ps kept | +8.1 ps | +8.1 ps (after 13 Vt swaps of the hold stage) |
-| Shift setup at SS | 10 ns | +3.82 ns | +3.82 ns |
-| Slew, capacitance | 0.32 ns | 0.2999 ns SS, 0.2936 ns FF | 0.2997 ns SS, 0.2948 ns FF |
-| Clock tree | none set | 328 ps, skew 41.8 ps, clock slew 29.1 ps | 329 ps, skew 42.1 ps, clock slew 33.1 ps (46 new sinks on existing leaves) |
-| Static IR drop at SS and FF | 3% | 1.52%, 1.56% | 1.52% (9.6 mV), 1.56% (12.0 mV), both on VSS |
-| DRC, LVS, routing | no error beyond a stock block's | clean; 372 of 408 windows drawn over 60 seeds, the other 36 by `scripts/drc_undrawn.py` | 0 beyond the stock rules on 369 of 408 windows over 48 seeds (0 to 31, 36 to 44, 60 to 66), the other 39 by `scripts/drc_undrawn.py` (not the sign-off check) with none beyond the stock rules; LVS clean, 0 router violations |
-| Equivalence | netlist against RTL | passes | equiv and rtl pass against the patched RTL |
-| Bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | pass; 100%, 99.8%; 29/30, 19/20 | pass with five BG cases; 100%, 99.9%; 29/30, 19/20 |
-| Throughput | at least 0.75 | 0.968 | 0.968 |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged, new sinks listed | n/a | passes |
-| Cells added / moved / removed | at most 250 / 0 / 0 (goals, from the plan) | n/a | 231 / 0 / 0 (3 resized by Vt swaps) |
-| Nets rerouted | at most 400 (goal, from the plan) | n/a | **479, missed** (31,489 when every net was routed again) |
-| Hand-off views rebuilt | equal, Liberty within 1% | pass | pass with the views of commit `2a0c917`, also in the fresh release run of `f5a65bf`; failed in the release run of `0be5276` with the development build's views |
-| Power at SS and FF | none set | 95.4 mW, 111.9 mW | 95.5 mW, 112.1 mW |
-| Registers, placed cells | none set | 10,858, 91,130 | 10,904, 91,361 |
+| target | limit or goal | release 1.0 | release 1.1 ECO (cut) | hold way, development build |
+|---|---|---|---|---|
+| Setup, func, SS | 889 ps | +4.3 ps | +4.3 ps | +4.33 ps |
+| Hold at FF, flow's margin 8 ps | 0, and 8 ps kept | +8.1 ps | +8.1 ps (after 13 Vt swaps of the hold stage) | +8.0 ps (8.004, after 10 swaps to RVT) |
+| Shift setup at SS | 10 ns | +3.82 ns | +3.82 ns | +3.82 ns |
+| Slew, capacitance | 0.32 ns | 0.2999 ns SS, 0.2936 ns FF | 0.2997 ns SS, 0.2948 ns FF | pass (one driver to SLVT by the ECO's slew step) |
+| Clock tree | none set | 328 ps, skew 41.8 ps, clock slew 29.1 ps | 329 ps, skew 42.1 ps, clock slew 33.1 ps (46 new sinks on existing leaves) | 329 ps, skew 45.8 ps, clock slew 53.9 ps |
+| Static IR drop at SS and FF | 3% | 1.52%, 1.56% | 1.52% (9.6 mV), 1.56% (12.0 mV), both on VSS | 1.52% (9.6 mV) at SS; FF not run |
+| DRC, LVS, routing | no error beyond a stock block's | clean; 372 of 408 windows drawn over 60 seeds, the other 36 by `scripts/drc_undrawn.py` | 0 beyond the stock rules on 369 of 408 windows over 48 seeds (0 to 31, 36 to 44, 60 to 66), the other 39 by `scripts/drc_undrawn.py` (not the sign-off check) with none beyond the stock rules; LVS clean, 0 router violations | 0 beyond the stock rules on 82 windows (seed 0); LVS and routing pass; no other seeds |
+| Equivalence | netlist against RTL | passes | equiv and rtl pass against the patched RTL | equiv and rtl pass |
+| Bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | pass; 100%, 99.8%; 29/30, 19/20 | pass with five BG cases; 100%, 99.9%; 29/30, 19/20 | the same |
+| Throughput | at least 0.75 | 0.968 | 0.968 | 0.968 |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged, new sinks listed | n/a | passes | passes |
+| Cells added / moved / removed | at most 250 / 0 / 0 (goals, from the plan) | n/a | 231 / 0 / 0 (3 resized by Vt swaps) | 231 / 0 / 0 (8 resized) |
+| Nets rerouted | at most 400 (goal, from the plan) | n/a | **479, missed** (31,489 when every net was routed again) | **376, met** |
+| Hand-off views rebuilt | equal, Liberty within 1% | pass | pass with the views of commit `2a0c917`, also in the fresh release run of `f5a65bf`; failed in the release run of `0be5276` with the development build's views | pass with that build's views, now committed in `views/background/` |
+| Power at SS and FF | none set | 95.4 mW, 111.9 mW | 95.5 mW, 112.1 mW | 95.5 mW at SS; FF not run |
+| Registers, placed cells | none set | 10,858, 91,130 | 10,904, 91,361 | 10,904, 91,361 |
+| Own checks, hand-off set | 6 of 6; 30 files | 6 of 6; 30 | 6 of 6; 30 | not run |
 
 ## RTL and outline freeze
 
@@ -174,22 +200,28 @@ configurations from a fresh clone, the ECO database with every sign-off
 check but the `nets_rerouted` goal passing (with the views of commit
 `2a0c917`), power and IR at FF, the own checks on the ECO database (6 of 6,
 scan shift through the eight chains of 1,363 flops), the views and the
-hand-off set of release 1.1 (`make background-handoff`, 30 files), and CI
-with the release 1.1 configuration's design, bench, coverage and mutants.
+hand-off set of release 1.1 (`make background-handoff`, 30 files), CI
+with the release 1.1 configuration's design, bench, coverage and mutants,
+and the ECO's checks on copied wires and router reports, each seen to stop
+on a bad input (`make background-wire-test`, 9 of 9,
+`runs/background_wire_test.txt`).
 
 Open:
 
-- `latur_sc_background:goals:nets_rerouted` in `signoff/pending`: 479 nets
-  in the release run of `0be5276` (480 in that of `f5a65bf`, 484 in the
-  development build) against at most 400.
-  The plan grew to 351 touched nets with the scan link buffers, and the
-  router rerouted the rest next to the new cells. Of six ECO runs, two that
-  kept the untouched wires stopped with DRT-1231 on one scan enable pin,
-  three routed every net again (31,489 rerouted), and the sixth, which
-  routes that pin's net again too, is the ECO database
-  (`runs/background_eco.rst`).
+- The goal `nets_rerouted` of release 1.1 (at most 400): the cut database
+  has 479 (480 in the release run of `f5a65bf`, 484 in the first
+  development build). The plan grew to 351 touched nets with the scan link
+  buffers, and the router rerouted the rest next to the new cells. Of six
+  ECO runs routed in the ECO's own session, two that kept the untouched
+  wires stopped with DRT-1231 on one scan enable pin, three routed every net
+  again (31,489 rerouted), and the sixth, which routes that pin's net again
+  too, is the cut database. The hold way (attempts 7 and 8) gave 376 on the
+  development build; no release run of it has been made, so the goal is
+  met by the committed flow on one build only, and `signoff/pending` no
+  longer lists it (`runs/background_eco.rst`).
 - Release 1.1 is cut but not signed off: with the release bars its
-  configuration fails on that goal. Its first release run (of `0be5276`)
+  configuration failed on that goal in each release run, all of them of the
+  first way of routing. Its first release run (of `0be5276`)
   also failed `rebuilt` on the views that were committed then (replaced in
   `2a0c917`); a second, of `2a0c917`, was stopped at 18:28 by the kernel's
   out-of-memory killer while seven DRC seed runs ran beside its router; the
@@ -213,6 +245,22 @@ Open:
   (`u_address_stage.last_valid[4]`, SE) whose net it routes again; the
   release run's rebuild routed clean with it, but a rebuild whose router
   stops on another pin would need that pin added.
+- The hold way of the release 1.1 ECO (the default): it moved 59 new cells
+  up to 24.6 um from their planned places, so as to keep the new scan
+  flops' M2 off other nets' wires, and its 8 rounds took 55 minutes. The
+  router does not hold its routes to corner spacing against the held
+  special wires, so each round ends with the router's checker on the whole
+  die; that checker's markers among routed nets alone (17 to 25 a round)
+  and its 708 markers among the release's own nets are not acted on, and
+  sign-off's `routing` check passed with them. Its rerouted clock leaves
+  raised the clock slew at TT from 33.1 to 53.9 ps and the skew from 42.1
+  to 45.8 ps (no limit is set). The wire copy's branches for junctions,
+  shorts, virtual wires, block vias, instance pins and ports are not
+  exercised, since the router writes none of them. A fresh rebuild of
+  release 1.0 differs a little from run to run (next item), and the rounds
+  may then differ; the way has run on one build only. The first way
+  (`BG_ROUTE=in_place`) has not been run since its code moved into a branch
+  of `background.tcl`.
 - Release runs of the same flow are not bit-identical. The placed databases
   of the release runs of `6d79d00`, `0be5276`, `2a0c917` and `f5a65bf` were
   identical; in the tree stage the logs agree line for line up to the
@@ -287,6 +335,8 @@ and Python 3.
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run`, its power and IR checks again at FF, the own checks and the hand-off set, for release 1.0 and then for the release 1.1 ECO (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars) |
 | `make background` | release 1.1: the patched sources, their synthesis, the ECO plan and stage on the release 1.0 database, the hold and fill stages and the GDS, into `build/background/` |
 | `make background-handoff` | the views and hand-off set of release 1.1 from the ECO database and its sign-off runs |
+| `make background BG_ROUTE=in_place` | the ECO routed the first way, among the kept wires in the ECO's own session, which built the release 1.1 database cut from the release run of `0be5276`; the default, `hold`, moves new cells off other nets' wires and routes the touched nets in scratch sessions that hold every other wire (`runs/background_eco.rst`, attempts 7 and 8) |
+| `make background-wire-test` | the ECO's checks on copied wires and router reports, each on a good and a bad input, on the routed release 1.0 database |
 | `make eco` | the slew and hold ECO on the routed design (`flow/eco.tcl`), before fill |
 | `make hold` | the hold stage after the ECO: Vt swaps on the paths still under 8 ps of hold (`flow/hold.tcl`) |
 | `make views` | the abstract LEF and the SS and FF Liberty views of the final database, one corner a session, into `build/latur_sc/views/` |
@@ -315,7 +365,7 @@ machines) and is never committed.
 | `constraints/` | SDC for the `func` and `shift` modes, and for the timing views |
 | `views/` | hand-off views (generated by `make views`, committed); `views/background/` for release 1.1 |
 | `flow/` | synthesis settings and the Tcl stages from floorplan on |
-| `eco/background/` | release 1.1: RTL and verification patches, the release 1.1 design file, the cone planner and the ECO stage |
+| `eco/background/` | release 1.1: RTL and verification patches, the release 1.1 design file, the cone planner, the ECO stage (`background.tcl`) with its scratch routing and check sessions (`hold_route.tcl`, `check_route.tcl`), wire procedures and their test (`wires.tcl`, `test_wires.tcl`) and the slew step (`slew.tcl`) |
 | `scripts/` | own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and run records |
