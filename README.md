@@ -241,10 +241,11 @@ Open:
 - Release 1.1: the three background registers of the gather network cannot
   be seen at the ports, so a shorter pipeline passes the bench (design
   review, B10). The ECO keeps the release's thin setup margin (+4.3 ps at
-  SS). Its routing step names one pin of release 1.0
-  (`u_address_stage.last_valid[4]`, SE) whose net it routes again; the
-  release run's rebuild routed clean with it, but a rebuild whose router
-  stops on another pin would need that pin added.
+  SS). Routed in place (`BG_ROUTE=in_place`, the cut database), its routing
+  step names one pin of release 1.0 (`u_address_stage.last_valid[4]`, SE)
+  whose net it routes again; the release run's rebuild routed clean with
+  it, but a rebuild whose router stops on another pin would need that pin
+  added.
 - The hold way of the release 1.1 ECO (the default): it moved 59 new cells
   up to 24.6 um from their planned places, so as to keep the new scan
   flops' M2 off other nets' wires, and its 8 rounds took 55 minutes. The
