@@ -534,6 +534,60 @@ were not run on it, and no release run of the hold way has been made.
 Release 1.1 stays cut from the release run of ``0be5276`` (attempt 6).
 
 
+The clock slew at TT rose in that build from 33.1 to 53.9 ps (sign-off
+figure ``clock_slew_ps``, the largest transition at a register's clock pin
+outside the macros, read from the sign-off's ``timing/func/TT/sta.tsv``) and
+the skew from 42.1 to 45.8 ps. A short OpenROAD Python script, not
+committed, read each new gather register's clock net on the final databases
+of that build and of the cut release 1.1: the eight clock pins with the largest
+transitions at TT are the eight new ``u_gather/bank_background`` flops,
+47.5 to 53.9 ps, all on the leaf net ``clknet_leaf_284_clk_regs`` (31 sinks,
+driver at (129.5, 74.5) um). In the cut database they lay 17.2 to 22.5 um (x plus y) from that
+driver within 3.3 um in y; moving them off other nets' M2 wires put six of
+them 22.8 to 34.9 um away, over 12.7 um in y, and the net's routed wire grew
+from 42.2 um in the cut database to 84.8 um. The new ``steer_background``
+flops' leaf ``clknet_leaf_288_clk_regs`` grew from 29.6 to 47.9 um in the
+same way. The clock tree has no limit of its own here, and setup and hold
+pass at sign-off with these arrivals. Joining those flops to a nearer leaf,
+or keeping them within a few microns of their planned places, should take
+that back; neither was tried.
+
+Release run of the hold way
+===========================
+
+``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of commit
+``10a66b7``, with an empty ``build/`` and an empty ``HOME``, ran on
+2026-12-26 from 09:35 to 12:54 UTC (``runs/release_run_10a66b7.txt``). Its
+rebuild of release 1.0 mirrored 33,218 cells in the place stage and 35,616
+in the tree stage, and its ECO and hold stages gave the development build's
+lines (setup 3.2 to 4.3 ps, 74 buffers; 42 swaps to RVT, hold 8.1 ps). The
+ECO stage of release 1.1 then ran as on the development build: the same 59
+cells moved off other nets' wires (up to 24.6 um from their planned
+places), the same eight rounds (358, 360, 400, 401, 414, 416, 417 and 418
+nets; the checker's markers between routed and held nets 42, 13, 2, 1, 1
+and 0 in the rounds that it ran), setup 4.3 ps and hold -0.3 ps after the
+stage; the slew step moved ``place8557`` to SLVT (``_156043_/A1`` at
+324.4 ps by the stage's extraction), and the hold stage swapped 10 cells to
+RVT (hold -0.3 to 8.0 ps). The two databases are not bit-identical (their
+DEF files differ), as the rebuilds of release 1.0 under them are not.
+
+The ECO configuration with the release bars gave ``SIGNOFF PASS
+latur_sc_background: 32 passed; not applicable: antenna, levels``:
+``frozen`` 7 of 7, goals 6 of 6 with 231 cells added, 0 moved, 0 removed,
+8 resized and 376 nets rerouted (goal at most 400), ``rebuilt`` 3 of 3
+against the views of the development build (within 0.2%), setup +4.33 ps at
+SS, hold +8.0 ps at FF (8.004), slew 0.2999 ns at SS, IR 1.52% at SS, 0 DRC
+markers beyond the stock rules on its 82 windows, LVS and routing clean.
+Power and IR at FF passed (112.1 mW, 1.56%), the own checks passed 6 of 6
+on the ECO database, and ``make background-handoff`` gathered 30 files.
+Release 1.1 is signed off from this run; its Liberty views are now
+committed in ``views/background/``. ``runs/background_release_routed.png``
+is its database, drawn by ``make background-picture`` in the run's clone.
+
+A first release run of the same commit, from 08:25, had stopped in the ECO
+stage of release 1.0, before the ECO of release 1.1 began
+(``runs/release_run_10a66b7_stopped.txt``).
+
 ``runs/background_hold_routed.png`` is that build's database drawn by
 ``eco/background/picture.tcl`` (the script of ``make background-picture``),
 with the 225 cells whose names hold ``background`` highlighted.

@@ -459,8 +459,8 @@ The first five seeds gave the same draws on the GDS of the fresh rebuild of
 ``471dee6``, which differs from the release's by 0.8 um of wire and 2 vias,
 and passed there too.
 
-ECO GDS
-=======
+ECO GDS of the first cut
+========================
 
 The GDS is the release 1.1 ECO database's of the release run of commit
 ``0be5276`` (``build/background/final.gds``, SHA-1 ``529a152a1180...``;
@@ -804,6 +804,188 @@ Earlier draws on the development build's ECO GDS (attempt 6, built on the
 release 1.0 build rather than on the release run's rebuild), seeds 0 to 4,
 also passed with no marker beyond the stock rules, but that GDS is not the
 release's, so they are not counted here.
+
+Release 1.1 GDS
+===============
+
+The GDS is the ECO database's of the release run of commit ``10a66b7``
+(2026-12-26, ``build/background/final.gds``, SHA-1 ``14b8050d5876...``;
+``runs/release_run_10a66b7.txt``), routed by the hold way. Seed 0 is that
+run's own draw.
+
+The seeds were chosen rather than taken in order. On the two earlier GDS
+files, the 40 seeds that ran on both drew the same windows in 80 to 82 of
+their 82, since the draw follows the signal wire, which the ECO changes in a
+few windows only. A greedy cover over the windows that each seed drew on
+either earlier GDS (108 draws, 373 distinct windows) ordered the seeds by
+the windows each adds: 31, 13, 38, 72, 15, 43, 30, 56, 50, 41, 20, 11, 61,
+66, 6, 64, 76, 3, then eight more that add one window each. The tally below
+is that of this GDS, by ``scripts/drc_windows.py``, not the prediction.
+
+Seeds 31, 13, 38, 72, 15, 43, 30 and 56 ran eight at a time beside the
+release run's sign-off, and seeds 50, 41, 20 and 11 four at a time, each by
+``scripts/drc_seeds.sh`` with ``-j 1``. Fourteen more seed runs (3, 6, 14,
+19, 24, 27, 32, 40, 51, 55, 61, 64, 66 and 76) stopped when the build
+machine's disk filled (``OSError: [Errno 28] No space left on device``,
+``DRC SEEDS FAIL``); they are not counted, and seeds 61, 66, 6, 64, 76 and 3 ran again with
+``-j 2``, six at a time, once room was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Windows
+     - Not drawn before
+     - Drawn in all
+     - Markers beyond the stock rules
+     - Stock markers
+   * - 0
+     - 82
+     - 82
+     - 82
+     - 0
+     - 27,687
+   * - 31
+     - 82
+     - 60
+     - 142
+     - 0
+     - 28,076
+   * - 13
+     - 82
+     - 46
+     - 188
+     - 0
+     - 27,506
+   * - 38
+     - 82
+     - 40
+     - 228
+     - 0
+     - 27,416
+   * - 72
+     - 82
+     - 33
+     - 261
+     - 0
+     - 27,186
+   * - 15
+     - 82
+     - 22
+     - 283
+     - 0
+     - 28,572
+   * - 43
+     - 82
+     - 15
+     - 298
+     - 0
+     - 27,419
+   * - 30
+     - 82
+     - 14
+     - 312
+     - 0
+     - 27,691
+   * - 56
+     - 82
+     - 9
+     - 321
+     - 0
+     - 27,999
+   * - 50
+     - 82
+     - 8
+     - 329
+     - 0
+     - 28,687
+   * - 41
+     - 82
+     - 7
+     - 336
+     - 0
+     - 27,766
+   * - 20
+     - 82
+     - 6
+     - 342
+     - 0
+     - 27,102
+   * - 11
+     - 82
+     - 5
+     - 347
+     - 0
+     - 28,142
+   * - 61
+     - 82
+     - 5
+     - 352
+     - 0
+     - 27,764
+   * - 66
+     - 82
+     - 3
+     - 355
+     - 0
+     - 27,732
+   * - 6
+     - 82
+     - 3
+     - 358
+     - 0
+     - 28,205
+   * - 64
+     - 82
+     - 3
+     - 361
+     - 0
+     - 27,324
+   * - 76
+     - 82
+     - 2
+     - 363
+     - 0
+     - 28,154
+   * - 3
+     - 82
+     - 1
+     - 364
+     - 0
+     - 27,344
+
+Nineteen draws (seed 0 and the eighteen chosen seeds) covered 364 of the
+408 windows, 347 after the first twelve chosen seeds, exactly as the cover
+had predicted; every seed passed with no marker beyond the stock rules. The
+cover's last eight seeds, predicted to add one window each, were not run.
+The 44 windows still undrawn are all among the 61 that
+``scripts/drc_undrawn.py`` checked after the first twelve chosen seeds,
+with the stock rules named by those thirteen draws:
+
+.. code-block:: text
+
+   drc undrawn: 61 undrawn windows in r6bg/windows_13runs.txt
+   drc undrawn: 13 stock rules named by 13 sign-off draws: LIG.S.4-5 M1.S.2 M1.S.6 M4.S.3 M4.S.4 M4.S.5 M5.S.5 V0.S.1 V1.S.4 V2.M3.AUX.2 V4.M5.AUX.2 V5.M6.AUX.2 V6.M7.AUX.2
+   drc undrawn: 61 windows cut with 1.0 um around each and flattened into undrawn_r6bg/undrawn_windows.gds
+   drc undrawn: the deck left 45186 markers over the cut, 12978 of them inside its windows
+   drc undrawn: rule LIG.S.4-5 (stock): 372 over the cut, 231 inside its windows
+   drc undrawn: rule M1.S.2 (stock): 395 over the cut, 245 inside its windows
+   drc undrawn: rule M1.S.6 (stock): 37 over the cut, 16 inside its windows
+   drc undrawn: rule M4.S.5 (stock): 14 over the cut, 6 inside its windows
+   drc undrawn: rule M5.S.5 (stock): 2 over the cut, 2 inside its windows
+   drc undrawn: rule V1.S.4 (stock): 58 over the cut, 38 inside its windows
+   drc undrawn: rule V2.M3.AUX.2 (stock): 2375 over the cut, 1913 inside its windows
+   drc undrawn: rule V4.M5.AUX.2 (stock): 8082 over the cut, 5858 inside its windows
+   drc undrawn: rule V5.M6.AUX.2 (stock): 1243 over the cut, 910 inside its windows
+   drc undrawn: rule V6.M7.AUX.2 (stock): 4454 over the cut, 3759 inside its windows
+   DRC UNDRAWN PASS: 61 windows, no marker beyond the stock rules
+
+The 74 rules beyond the stock ones that the deck marked had 0 markers
+inside the windows (all in the 1 um margin that the cut adds); their lines
+are left out above, as is the deck's command line. So every window of the
+release 1.1 GDS has had the kit's deck: 364 by the sign-off check's draws
+and the other 44 by this stand-in, which is not the sign-off check. The
+stand-in took about 20 minutes beside the seed runs.
 
 ``scripts/drc_windows.py`` stops with ``DRC WINDOWS FAIL`` on a folder that
 holds no window files (``drc windows: /tmp/drc holds no window files``), and

@@ -339,3 +339,23 @@ parasitics. Hold is at the fast corner. Area is standard cells and macros.
      - 0 beyond stock markers, on 82 of 408 windows
      - 17,394 (cells 11,776)
      - background_eco.rst, background_hold_signoff_run.txt
+   * - Fourth release run of both configurations, the hold way's first
+     - ``10a66b7``
+     - fresh clone, empty ``build/`` and ``HOME``: stopped at 09:27 in the ECO stage of release 1.0, whose own check found ``place8681/A`` at 310.38 ps against the stage's bar of 310 ps (``FLW-0106``), before any sign-off. Its place stage had mirrored 33,219 cells against 33,218 in the other builds, and its routed design had WNS -1.5 ps before the ECO (+3.2 ps in the development build) and 25 pins within 10 ps of the slew limit (18)
+     - -1.5 (stage, SS, before the ECO)
+     - -1 (stage)
+     - n/a
+     - 0
+     - not run
+     - n/a
+     - release_run_10a66b7_stopped.txt
+   * - Fifth release run of both configurations, the hold way's (release 1.1 signed off)
+     - ``10a66b7``
+     - fresh clone, empty ``build/`` and ``HOME``, started when the fourth had stopped, nothing changed: release 1.0 rebuilt to GDS and views, ECO, hold and fill, GDS and views; ``latur_sc`` with the release bars: PASS (31 passed); ``latur_sc_background`` with the release bars: PASS (32 passed; nets_rerouted 376, rebuilt passed against the development build's views); power and IR at FF; own checks 6 of 6 on both; two hand-off sets of 30 files
+     - +4.3 (sign-off, SS, both)
+     - 0
+     - +8.1 and +8.0 (sign-off, FF)
+     - 0
+     - 0 beyond stock markers, on 82 of 408 windows each; on the release 1.1 GDS 364 windows over 19 draws, the other 44 by the stand-in
+     - 17,363 and 17,394 (cells 11,745 and 11,776)
+     - release_run_10a66b7.txt, release_run_10a66b7_own_checks.txt, background_eco.rst, drc_seeds.rst

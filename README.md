@@ -38,74 +38,48 @@ volume, which a FULL packet now carries in bits [79:72] of its beat 1. It is
 built as a functional ECO on the routed database of release 1.0
 (`eco/background/`, `make background`, record `runs/background_eco.rst`),
 with its own sign-off configuration `signoff/latur_sc_background.toml`.
-Release 1.1 is cut from the release run of 2026-12-25 (15:05 to 17:44 UTC),
-`make signoff SIGNOFF_ARGS=--release` on a fresh clone of commit `0be5276`
-with an empty `build/` and an empty `HOME`, which rebuilt release 1.0 to GDS
-and its views and then the ECO on that rebuild to GDS and its views
-(`runs/release_1_1_run.txt`). Release 1.1 is **cut but not signed off**:
-its configuration with the release bars gave `SIGNOFF FAIL
-latur_sc_background (not signed off): 30 passed; failed: rebuilt, goals`.
-The ECO's own goal `nets_rerouted` is missed there (479 nets against at
-most 400, set from the first plan's estimate) after three different routing
-approaches; a fourth, below, meets it on a development build. The release
-bars admit no pending item. `rebuilt` failed because the committed views of release 1.1
-were the development build's, which differed from the release run's by up
-to 1.7 ps in four inputs' constraints; commit `2a0c917` replaced them with
-the release run's, and `signoff run signoff/latur_sc_background.toml --only
-rebuilt` on the release run's build then passed; a whole `signoff run
-signoff/latur_sc_background.toml --release` on that build with the files of
-commit `9a41017` then failed on `goals` alone (31 passed,
-`runs/background_release_check.txt`). Every other check of the release run
-passed, within the run record (`record` 17 of 17). In the same run the rebuild of
-release 1.0 gave `SIGNOFF PASS latur_sc: 31 passed; not applicable: frozen,
-antenna, levels` with the release bars, power and IR passed again at FF for
-both configurations, the own checks passed 6 of 6 on both databases
-(`runs/release_1_1_own_checks.txt`), and both hand-off sets were gathered
-(30 files each; `make background-handoff` for release 1.1). The release 1.1
-table is below the release 1.0 table; its figures come from that run.
-
-A third release run, `make signoff SIGNOFF_ARGS=--release` on a fresh clone
-of commit `f5a65bf` with an empty `build/` and an empty `HOME` (2026-12-25,
-20:42 to 22:48 UTC, `runs/release_run_f5a65bf.txt`), judged a fresh rebuild
-against the committed release 1.1 views: `SIGNOFF PASS latur_sc: 31
-passed` again, and `SIGNOFF FAIL latur_sc_background (not signed off): 31
-passed; failed: goals`, with `rebuilt` passing and the goal
-`nets_rerouted` at 480. Its other release 1.1 figures equal the table's but
-for setup (+4.35 ps against +4.32 ps); power and IR passed at FF, the own
+**Release 1.1 is commit `10a66b7`**, signed off by its release run of
+2026-12-26 (09:35 to 12:54 UTC): `make signoff SIGNOFF_ARGS=--release` on a
+fresh clone of that commit with an empty `build/` and an empty `HOME`
+rebuilt release 1.0 to GDS and its views, which gave `SIGNOFF PASS
+latur_sc: 31 passed; not applicable: frozen, antenna, levels` with the
+release bars again, then built the ECO on that rebuild to GDS and its views,
+and its configuration with the release bars gave `SIGNOFF PASS
+latur_sc_background: 32 passed; not applicable: antenna, levels`, its
+figures within the run record (`record` 17 of 17) and every goal met, 376
+nets rerouted among them (`runs/release_run_10a66b7.txt`). In the same run
+the power and IR checks passed again at FF for both configurations, the own
 checks passed 6 of 6 on both databases
-(`runs/release_run_f5a65bf_own_checks.txt`), and both hand-off sets have 30
-files. Release 1.1 stays cut from the database of the `0be5276` run, which
-has the better figure of the missed goal (479).
+(`runs/release_run_10a66b7_own_checks.txt`), and `make handoff` and `make
+background-handoff` gathered 30 files each. The commit that records the run
+adds only run records, documents and that run's release 1.1 Liberty views
+in `views/background/` (the committed ones passed `rebuilt` in the run,
+within 0.2% of them). The sign-off DRC check then drew 364 of the 408
+windows of its GDS over 19 draws, and the kit's deck through
+`scripts/drc_undrawn.py` the other 44, with no marker beyond the stock rules
+(`runs/drc_seeds.rst`). The release 1.1 table below gives that run's figures.
 
-A fourth approach to the missed goal, `BG_ROUTE=hold`, is now the ECO's
-default way of routing (`runs/background_eco.rst`, attempts 7 and 8). It
-moves new cells off the wires of other nets and routes the touched nets in
-scratch sessions that hold every other wire as fixed special wires, with
-rounds that release a held net wherever the router's markers or its checker
-name it, and copies the routed wires back by name. On the development build
-(the release 1.0 rebuild of the `0be5276` run, with the scripts of this
-README's commit, the way then chosen through the environment), eight rounds
-routed 418 nets, and `signoff run signoff/latur_sc_background.toml -j 14`
-gave `31 passed; failed: goals`, where the one failed item was the pending
-row of `nets_rerouted` itself ("nothing fails under the pending row: remove
-the row"): 376 nets rerouted, within the goal of 400. With the row removed,
-the same run gave `SIGNOFF PASS latur_sc_background: 32 passed; not
-applicable: antenna, levels` (2026-12-26, 07:27 to 07:41 UTC,
-`runs/background_hold_signoff_run.txt`). That is a development build, not a release
-run: release 1.1 is **not re-cut** and stays the database of the `0be5276`
-run, which misses the goal (479). The next release run, of the hold way
-from a fresh clone, decides it; the power and IR checks at FF, the own
-checks and the hand-off set were not run on the hold way's database. The
-views in `views/background/` are now that build's, as `rebuilt` needs for
-the committed flow; the views of the cut release 1.1 are those of commit
-`8fcd9e0`.
+The ECO routes the nets it touches in scratch sessions that hold every other
+wire as fixed special wires (`BG_ROUTE=hold`, the default; attempts 7 and 8
+of `runs/background_eco.rst`). Release 1.1 was first cut from the release
+run of `0be5276` (2026-12-25), routed in the ECO's own session
+(`BG_ROUTE=in_place`), which missed the goal `nets_rerouted` (479 against
+at most 400) and was not signed off; that cut and the release runs of
+`2a0c917` (stopped by the out-of-memory killer) and `f5a65bf` (480) are in
+`runs/runs.rst` and `runs/background_eco.rst`. A first release run of
+`10a66b7` on 2026-12-26 (08:25 to 09:27 UTC) stopped in the ECO stage of
+release 1.0, before any sign-off: that stage's own check found one pin
+0.38 ps over its bar of 310 ps, on a rebuild whose placement had mirrored
+one cell more than the others (`runs/release_run_10a66b7_stopped.txt`;
+Open, below). The run above is the second, from a new clone, with
+nothing changed.
 
-![Release 1.1 layout](runs/background_routed.png)
+![Release 1.1 layout](runs/background_release_routed.png)
 
-The release 1.1 database of that run, with the 225 cells whose names hold
-`background` highlighted: the ECO's 185 gates and scan link buffers and 40 of
-its 46 new flops (the other six keep register names without it). Most lie
-around the two lower middle SRAM banks (`make background-picture`).
+The release 1.1 database of the release run, with the 225 cells whose names
+hold `background` highlighted: the ECO's 185 gates and scan link buffers and
+40 of its 46 new flops (the other six keep register names without it). Most
+lie around the two lower middle SRAM banks (`make background-picture`).
 
 ## Targets and results
 
@@ -136,31 +110,31 @@ around the two lower middle SRAM banks (`make background-picture`).
 
 ## Release 1.1 targets and results
 
-Figures of the release run of commit `0be5276` (`build/signoff/latur_sc_background` and its FF run), beside
-release 1.0's. Before this run the development build of commit `5774de6` gave figures within 0.2 ps of these
-(clock skew 42.3 ps) and 484 rerouted nets (`runs/background_eco.rst`). The last column is the hold way on the
-development build, judged by `signoff run signoff/latur_sc_background.toml -j 14` on 2026-12-26, not by a release
-run; "not run" marks what that build did not get.
+Figures of the release run of commit `10a66b7` on 2026-12-26 (`build/signoff/latur_sc_background` and its FF run,
+`runs/release_run_10a66b7.txt`), beside release 1.0's and those of the first cut of release 1.1 (the release run of
+`0be5276`, routed in place, not signed off). The development build of the hold way (the release 1.0 rebuild of the
+`0be5276` run) gave the same figures as the release run in every row that both have
+(`runs/background_hold_signoff_run.txt`).
 
-| target | limit or goal | release 1.0 | release 1.1 ECO (cut) | hold way, development build |
+| target | limit or goal | release 1.0 | release 1.1, signed off | first cut of release 1.1 (superseded) |
 |---|---|---|---|---|
-| Setup, func, SS | 889 ps | +4.3 ps | +4.3 ps | +4.33 ps |
-| Hold at FF, flow's margin 8 ps | 0, and 8 ps kept | +8.1 ps | +8.1 ps (after 13 Vt swaps of the hold stage) | +8.0 ps (8.004, after 10 swaps to RVT) |
+| Setup, func, SS | 889 ps | +4.3 ps | +4.33 ps | +4.3 ps |
+| Hold at FF, flow's margin 8 ps | 0, and 8 ps kept | +8.1 ps | +8.0 ps (8.004, after 10 swaps to RVT in the hold stage) | +8.1 ps (after 13 swaps) |
 | Shift setup at SS | 10 ns | +3.82 ns | +3.82 ns | +3.82 ns |
-| Slew, capacitance | 0.32 ns | 0.2999 ns SS, 0.2936 ns FF | 0.2997 ns SS, 0.2948 ns FF | pass (one driver to SLVT by the ECO's slew step) |
-| Clock tree | none set | 328 ps, skew 41.8 ps, clock slew 29.1 ps | 329 ps, skew 42.1 ps, clock slew 33.1 ps (46 new sinks on existing leaves) | 329 ps, skew 45.8 ps, clock slew 53.9 ps |
-| Static IR drop at SS and FF | 3% | 1.52%, 1.56% | 1.52% (9.6 mV), 1.56% (12.0 mV), both on VSS | 1.52% (9.6 mV) at SS; FF not run |
-| DRC, LVS, routing | no error beyond a stock block's | clean; 372 of 408 windows drawn over 60 seeds, the other 36 by `scripts/drc_undrawn.py` | 0 beyond the stock rules on 369 of 408 windows over 48 seeds (0 to 31, 36 to 44, 60 to 66), the other 39 by `scripts/drc_undrawn.py` (not the sign-off check) with none beyond the stock rules; LVS clean, 0 router violations | 0 beyond the stock rules on 82 windows (seed 0); LVS and routing pass; no other seeds |
-| Equivalence | netlist against RTL | passes | equiv and rtl pass against the patched RTL | equiv and rtl pass |
+| Slew, capacitance | 0.32 ns | 0.2999 ns SS, 0.2936 ns FF | 0.2999 ns SS, 0.2944 ns FF (one driver to SLVT by the ECO's slew step) | 0.2997 ns SS, 0.2948 ns FF |
+| Clock tree | none set | 328 ps, skew 41.8 ps, clock slew 29.1 ps | 329 ps, skew 45.8 ps, clock slew 53.9 ps (46 new sinks on existing leaves; Known weaknesses) | 329 ps, skew 42.1 ps, clock slew 33.1 ps |
+| Static IR drop at SS and FF | 3% | 1.52%, 1.56% | 1.52% (9.6 mV), 1.56% (12.0 mV), both on VSS | 1.52%, 1.56% |
+| DRC, LVS, routing | no error beyond a stock block's | clean; 372 of 408 windows drawn over 60 seeds, the other 36 by `scripts/drc_undrawn.py` | 0 beyond the stock rules on 82 windows in the release run, and on 364 of 408 windows over 19 draws (seed 0 and 18 seeds chosen by a cover of earlier draws); the other 44 by `scripts/drc_undrawn.py` (not the sign-off check), none beyond the stock rules; LVS clean, 0 router violations | 0 beyond the stock rules on 369 of 408 windows over 48 seeds, the other 39 by `scripts/drc_undrawn.py`; LVS clean, 0 router violations |
+| Equivalence | netlist against RTL | passes | equiv and rtl pass against the patched RTL | the same |
 | Bench, coverage, mutants | 12 runs; 90%; 26 of 30, 14 of 20 | pass; 100%, 99.8%; 29/30, 19/20 | pass with five BG cases; 100%, 99.9%; 29/30, 19/20 | the same |
 | Throughput | at least 0.75 | 0.968 | 0.968 | 0.968 |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged, new sinks listed | n/a | passes | passes |
-| Cells added / moved / removed | at most 250 / 0 / 0 (goals, from the plan) | n/a | 231 / 0 / 0 (3 resized by Vt swaps) | 231 / 0 / 0 (8 resized) |
-| Nets rerouted | at most 400 (goal, from the plan) | n/a | **479, missed** (31,489 when every net was routed again) | **376, met** |
-| Hand-off views rebuilt | equal, Liberty within 1% | pass | pass with the views of commit `2a0c917`, also in the fresh release run of `f5a65bf`; failed in the release run of `0be5276` with the development build's views | pass with that build's views, now committed in `views/background/` |
-| Power at SS and FF | none set | 95.4 mW, 111.9 mW | 95.5 mW, 112.1 mW | 95.5 mW at SS; FF not run |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged, new sinks listed | n/a | passes (7 of 7) | passes |
+| Cells added / moved / removed | at most 250 / 0 / 0 (goals, from the plan) | n/a | 231 / 0 / 0 (8 resized by Vt swaps) | 231 / 0 / 0 (3 resized) |
+| Nets rerouted | at most 400 (goal, from the plan) | n/a | **376, met** | 479, missed |
+| Hand-off views rebuilt | equal, Liberty within 1% | pass | pass against the development build's views (within 0.2%, 0.24 ps); the run's own views are now committed | pass with the views of commit `2a0c917` |
+| Power at SS and FF | none set | 95.4 mW, 111.9 mW | 95.5 mW, 112.1 mW | 95.5 mW, 112.1 mW |
 | Registers, placed cells | none set | 10,858, 91,130 | 10,904, 91,361 | 10,904, 91,361 |
-| Own checks, hand-off set | 6 of 6; 30 files | 6 of 6; 30 | 6 of 6; 30 | not run |
+| Own checks, hand-off set | 6 of 6; 30 files | 6 of 6; 30 | 6 of 6; 30 | 6 of 6; 30 |
 
 ## RTL and outline freeze
 
@@ -195,53 +169,49 @@ passed.
 Closed for release 1.1: the change in the specification and the interface
 notes, its review (findings B1 to B10 in the design review), the model and
 bench patch with five new cases (every release 1.0 case unchanged, since none
-sets BG), the RTL patch, the ECO plan and stage, the release run of both
-configurations from a fresh clone, the ECO database with every sign-off
-check but the `nets_rerouted` goal passing (with the views of commit
-`2a0c917`), power and IR at FF, the own checks on the ECO database (6 of 6,
-scan shift through the eight chains of 1,363 flops), the views and the
-hand-off set of release 1.1 (`make background-handoff`, 30 files), CI
-with the release 1.1 configuration's design, bench, coverage and mutants,
-and the ECO's checks on copied wires and router reports, each seen to stop
-on a bad input (`make background-wire-test`, 9 of 9,
-`runs/background_wire_test.txt`).
+sets BG), the RTL patch, the ECO plan and stage, the ECO database with every
+sign-off check passing with the release bars in the release run of a fresh
+clone of `10a66b7`, the goal `nets_rerouted` among them (376 against at most
+400, with the hold way of routing), power and IR at FF, the own checks on
+the ECO database (6 of 6, scan shift through the eight chains of 1,363
+flops), the views and the hand-off set of release 1.1 (`make
+background-handoff`, 30 files), CI with the release 1.1 configuration's
+design, bench, coverage and mutants, and the ECO's checks on copied wires
+and router reports, each seen to stop on a bad input (`make
+background-wire-test`, 9 of 9, `runs/background_wire_test.txt`).
 
 Open:
 
-- The goal `nets_rerouted` of release 1.1 (at most 400): the cut database
-  has 479 (480 in the release run of `f5a65bf`, 484 in the first
-  development build). The plan grew to 351 touched nets with the scan link
-  buffers, and the router rerouted the rest next to the new cells. Of six
-  ECO runs routed in the ECO's own session, two that kept the untouched
-  wires stopped with DRT-1231 on one scan enable pin, three routed every net
-  again (31,489 rerouted), and the sixth, which routes that pin's net again
-  too, is the cut database. The hold way (attempts 7 and 8) gave 376 on the
-  development build; no release run of it has been made, so the goal is
-  met by the committed flow on one build only, and `signoff/pending` no
-  longer lists it (`runs/background_eco.rst`).
-- Release 1.1 is cut but not signed off: with the release bars its
-  configuration failed on that goal in each release run, all of them of the
-  first way of routing. Its first release run (of `0be5276`)
-  also failed `rebuilt` on the views that were committed then (replaced in
-  `2a0c917`); a second, of `2a0c917`, was stopped at 18:28 by the kernel's
-  out-of-memory killer while seven DRC seed runs ran beside its router; the
-  third, of `f5a65bf`, failed on the goal alone (480 nets) and passed
-  `rebuilt` with the committed views.
+- A fresh rebuild does not always reach sign-off. The first release run
+  of `10a66b7` stopped in the ECO stage of release 1.0 (`FLW-0106`:
+  `place8681/A` at 310.38 ps after the stage's routing, against the stage's
+  own bar of 310 ps, 10 ps inside the limit), on a rebuild whose place stage
+  had mirrored 33,219 cells where every other build mirrored 33,218
+  (`runs/release_run_10a66b7_stopped.txt`); a second clone of the same
+  commit, run at once, passed. The release 1.0 flow is frozen and was not
+  changed; a stage that stops so is run again from a clean clone.
 - DRC windows: the sign-off check's own draws reached 372 of the 408
-  windows of the release 1.0 GDS over 60 seeds, and 369 of the release 1.1
-  GDS over 48 seeds (`runs/drc_seeds.rst`), with no marker beyond the stock
-  rules. A seed takes 18 to 43 minutes here, and the windows left have so
-  little signal wire that most later seeds find none (13 of the last 22 on
-  the release 1.0 GDS). The windows that no draw reached were checked by the kit's own
-  deck through `scripts/drc_undrawn.py`, with no marker beyond the stock
-  rules; that stand-in is not the sign-off check.
+  windows of the release 1.0 GDS over 60 seeds, and 364 of the release 1.1
+  GDS over 19 draws (`runs/drc_seeds.rst`), with no marker beyond the stock rules. The
+  windows left lie over and between the SRAM banks and at the die's edges,
+  with so little signal wire that 108 seeds on the two earlier GDS files
+  never drew 35 of them. The windows that no draw reached were checked by
+  the kit's own deck through `scripts/drc_undrawn.py`, with no marker
+  beyond the stock rules; that stand-in is not the sign-off check.
+- The GDS file of the release 1.0 run of `6d79d00` (SHA-1
+  `0ca4dce29e20...`), on which its DRC seeds ran, is no longer on the build
+  machine: the build folders of the release runs of `6d79d00` and
+  `0be5276` were deleted from its cache on 2026-12-26 to make room for the
+  release run of release 1.1 (a copy of the `0be5276` run's hand-off set,
+  the first cut of release 1.1, is kept). `make signoff` rebuilds release
+  1.0, though not bit for bit (Known weaknesses).
 
 ## Known weaknesses
 
 - Release 1.1: the three background registers of the gather network cannot
   be seen at the ports, so a shorter pipeline passes the bench (design
   review, B10). The ECO keeps the release's thin setup margin (+4.3 ps at
-  SS). Routed in place (`BG_ROUTE=in_place`, the cut database), its routing
+  SS). Routed in place (`BG_ROUTE=in_place`, the first cut), its routing
   step names one pin of release 1.0 (`u_address_stage.last_valid[4]`, SE)
   whose net it routes again; the release run's rebuild routed clean with
   it, but a rebuild whose router stops on another pin would need that pin
@@ -253,15 +223,18 @@ Open:
   special wires, so each round ends with the router's checker on the whole
   die; that checker's markers among routed nets alone (17 to 25 a round)
   and its 708 markers among the release's own nets are not acted on, and
-  sign-off's `routing` check passed with them. Its rerouted clock leaves
-  raised the clock slew at TT from 33.1 to 53.9 ps and the skew from 42.1
-  to 45.8 ps (no limit is set). The wire copy's branches for junctions,
-  shorts, virtual wires, block vias, instance pins and ports are not
-  exercised, since the router writes none of them. A fresh rebuild of
-  release 1.0 differs a little from run to run (next item), and the rounds
-  may then differ; the way has run on one build only. The first way
-  (`BG_ROUTE=in_place`) has not been run since its code moved into a branch
-  of `background.tcl`.
+  sign-off's `routing` check passed with them. Moving the eight new
+  `u_gather/bank_background` flops up to 34.9 um from their clock leaf's
+  driver doubled that leaf's wire (42.2 to 84.8 um) and raised the clock
+  slew at TT from 33.1 to 53.9 ps and the skew from 42.1 to 45.8 ps (no
+  limit is set; `runs/background_eco.rst`). The wire copy's branches for
+  junctions, shorts, virtual wires, block vias, instance pins and ports are
+  not exercised, since the router writes none of them. The way has run on
+  two builds, the development build and the release run, with the same
+  rounds and figures. The first way (`BG_ROUTE=in_place`) has not been run
+  to its end since its code moved into a branch of `background.tcl`: a run
+  at three threads beside the release run was ended by the out-of-memory
+  killer at 29 GB in its detailed routing.
 - Release runs of the same flow are not bit-identical. The placed databases
   of the release runs of `6d79d00`, `0be5276`, `2a0c917` and `f5a65bf` were
   identical; in the tree stage the logs agree line for line up to the
@@ -278,8 +251,18 @@ Open:
   release 1.0 views stayed within the `rebuilt` check's 1% in every run;
   the release 1.1 views of the development build did not (up to 3.9% on
   one input constraint), those of the `0be5276` run did in the `f5a65bf`
-  run, so a later fresh rebuild can still fail `rebuilt` for release 1.1.
-  The base flow is frozen and was not changed.
+  run, and those of the development build of the hold way did in the
+  release run of `10a66b7` (within 0.2%), so a later fresh rebuild can
+  still fail `rebuilt` for release 1.1. On 2026-12-26 the place stage's
+  mirroring varied too: 33,219 cells in the first release run of
+  `10a66b7` against 33,218 in every other build, and that run's routed
+  design had WNS -1.5 ps before the ECO stage where the others had
+  +3.2 ps, and stopped there (Open). Run six times, three with address
+  randomisation off (`setarch -R`), the mirroring step on one tree-stage
+  database saved just before it mirrored 35,616 cells each time; the
+  variation is likely set inside the stage's own session, after its
+  multi-threaded steps, which is not shown. The base flow is frozen and
+  was not changed.
 
 - Two drawn mutants survive: a propagate bit of the depth magnitude adder
   (`latur_sc_prefix_adder.sv`, for a positive depth its inputs make every
@@ -292,9 +275,9 @@ Open:
 - The SRAM clock pins land between 4 and 61 ps before the flops' mean
   arrival, not a steady 40 ps; hold at FF passes with +8.1 ps.
 - The sign-off DRC check drew 372 of the die's 408 windows of the release
-  1.0 GDS over 60 seeds, and 369 of the release 1.1 GDS over 48 seeds; the
-  other windows (36 and 39) had only
-  the kit's deck through an own script (`runs/drc_seeds.rst`).
+  1.0 GDS over 60 seeds, and 364 of the release 1.1 GDS over 19 draws; the
+  other windows (36 and 44) had only the kit's deck through an own script
+  (`runs/drc_seeds.rst`).
 - The setup margin is small (+4.3 ps at SS). The route stage repairs nothing
   after global routing. The ECO stage pads the endpoints under 8 ps of hold
   before it routes every net again, which takes up to about 3 ps back, and
@@ -336,7 +319,7 @@ and Python 3.
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff run`, its power and IR checks again at FF, the own checks and the hand-off set, for release 1.0 and then for the release 1.1 ECO (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `SIGNOFF_ARGS=--release` applies the release bars) |
 | `make background` | release 1.1: the patched sources, their synthesis, the ECO plan and stage on the release 1.0 database, the hold and fill stages and the GDS, into `build/background/` |
 | `make background-handoff` | the views and hand-off set of release 1.1 from the ECO database and its sign-off runs |
-| `make background BG_ROUTE=in_place` | the ECO routed the first way, among the kept wires in the ECO's own session, which built the release 1.1 database cut from the release run of `0be5276`; the default, `hold`, moves new cells off other nets' wires and routes the touched nets in scratch sessions that hold every other wire (`runs/background_eco.rst`, attempts 7 and 8) |
+| `make background BG_ROUTE=in_place` | the ECO routed the first way, among the kept wires in the ECO's own session, which built the first cut of release 1.1 in the release run of `0be5276`; the default, `hold`, which built the signed-off release 1.1, moves new cells off other nets' wires and routes the touched nets in scratch sessions that hold every other wire (`runs/background_eco.rst`, attempts 7 and 8) |
 | `make background-wire-test` | the ECO's checks on copied wires and router reports, each on a good and a bad input, on the routed release 1.0 database |
 | `make eco` | the slew and hold ECO on the routed design (`flow/eco.tcl`), before fill |
 | `make hold` | the hold stage after the ECO: Vt swaps on the paths still under 8 ps of hold (`flow/hold.tcl`) |
