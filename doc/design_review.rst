@@ -311,7 +311,7 @@ whose registers and 355 ps budget the change does not touch.
      - The integration notes describe the ECO, and its run record gives the
        cells, chains and figures.
      - ECO sign-off configuration ``signoff/latur_sc_background.toml``
-     - the ECO's figures pass but for ``nets_rerouted`` (484 against at most 400), listed in ``signoff/pending``
+     - passes: ``SIGNOFF PASS latur_sc_background`` with the release bars in the release run of commit ``10a66b7``, every goal met, with 231 cells added, 0 moved, 0 removed and 376 nets rerouted against at most 400
    * - B5
      - The reset value of ``background`` is 0, but no job runs after reset
        before a FULL packet loads it again, so no port can show it.
@@ -336,7 +336,8 @@ whose registers and 355 ps budget the change does not touch.
      - minor
      - The path was already timed with 330 ps of input delay on ``rst_n``
        and the stream's 355 ps of output delay. The interface now states it
-       and names ``rst_n`` as the unregistered input.
+       and names ``rst_n`` as the only input that reaches an output in the
+       same cycle.
      - sign-off port budgets of both releases
      - passes (sign-off slack of release 1.0, and sign-off run of the ECO database built from the release 1.0 build, ``signoff/latur_sc_background.toml``)
    * - B8

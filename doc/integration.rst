@@ -37,9 +37,11 @@ a die of 232.092 x 165.78 um (614 rows by 4,298 sites) with a core of
      -
 
 The south-edge order is the agreed pin list of the interface specification,
-section Pins. With 172 pins on an edge of about 192 um, the pins sit about
-1.1 um apart. They line up with the volume-interface block's pins, so the
-connection is a short abutted route.
+section Pins. The 172 pins sit at a pitch of 1.056 um on M5, with their
+centres from x = 3.18 um, about 1 um east of the core's west end, to
+x = 183.756 um (x from the die's south-west corner), so the east 48 um of the
+edge carries none. They line up with the volume-interface block's pins, so
+the connection is a short abutted route.
 
 Clocking
 ========
@@ -84,9 +86,15 @@ of its own. Hold it low for at least 8 cycles.
 ``rst_n`` is ANDed into ``s_axis_tready`` and ``m_axis_tvalid`` after their
 registers, so that no beat changes hands during reset. This path from
 ``rst_n`` to both outputs is timed with the input and the output budget
-together. The volume-interface block need not be reset with Latur-SC, because
-the block recovers at the next full configuration packet that brings its own
-tile.
+together.
+
+The volume-interface block is both the source on ``s_axis`` and the
+receiver on ``m_axis``. The receiver on ``m_axis`` must drop a job that it
+has partly received when the block is reset, and must forget every job sent
+before the reset, since the block loses them. Reset it with the block, or
+flush it. The source on ``s_axis`` needs no reset: it need not be reset with
+Latur-SC, because the block recovers at the next full configuration packet
+that brings its own tile.
 
 Scan
 ====
@@ -162,34 +170,48 @@ SPEF with those of release 1.1. The abstract LEF of release 1.1 is the same
 file as that of release 1.0, and the Liberty views differ in the arcs that the
 ECO's reroute moved.
 
-The ECO adds 46 scan flops, 139 gates and 46 buffers on the new scan links. ``eco/background/cones.py``
-plans them against the routed database: it matches the patched netlist to
-the release's by simulation, writes each of the 64 changed corner registers
-as one OR gate on the release's own bank select, gives each new flop the
-clock leaf of its nearest register and puts it into a chain, through a
-buffer for hold, ahead of a register on the same leaf. Every chain then holds 1,363 flops, six or seven
-more than in release 1.0, so a chip test program must take the new chain
-lengths from the final netlist of release 1.1. The ECO stage
-(``eco/background/background.tcl``) legalizes the new cells alone and routes
-the 351 touched nets among the kept wires of the others, and the release's own
-hold and fill stages then run on the result. No cell of release 1.0 moved,
-3 changed flavour in the hold stage, and 479 nets have new wires (484 in
-the development build). ``make background`` builds it into
-``build/background``, and ``make background-handoff`` gathers the hand-off
-set of release 1.1 there, with the same files as above. The run record is
-``runs/background_eco.rst``.
+The ECO adds 46 scan flops, 139 gates and 46 buffers on the new scan links.
+``eco/background/cones.py`` plans them against the routed database: it
+matches the patched netlist to the release's by simulation, writes each of
+the 64 changed corner registers as one OR gate on the release's own bank
+select, gives each new flop the clock leaf of its nearest register and puts
+it into a chain, through a buffer for hold, ahead of a register on the same
+leaf. Every chain then holds 1,363 flops, six or seven more than in release
+1.0, so a chip test program must take the new chain lengths from the final
+netlist of release 1.1.
 
-The hand-off set of release 1.1 is that of the release run of 2026-12-25 on
-a fresh clone of commit ``0be5276``, whose Liberty views are committed in
-``views/background``. That run rebuilt release 1.0 before the ECO, and the
-rebuild differs from the release 1.0 build in the orientation of four cells
-and in some wiring, with the same netlist and equal timing, so the GDS and
-SPEF of release 1.1 differ from release 1.0's a little beyond the ECO's
-cells and nets: take the files of release 1.1 together, not as a patch on
-release 1.0's. Release 1.1 is not signed off: the ECO's own goal of at most 400
-rerouted nets is missed, and with the release bars its configuration fails
-there; every other check passes (Latur-SC README, section Release 1.1 targets
-and results).
+The ECO stage (``eco/background/background.tcl``) legalizes the new cells
+alone and moves each new cell whose shapes come within 40 nm of another
+net's wire to a nearby site: 59 cells moved, and the new cells lie up to
+24.6 um from their planned places. It then routes the 351 touched nets in
+scratch sessions that hold every other wire as it is (``BG_ROUTE=hold``, the
+default), in rounds that also route each held net that the router's or its
+checker's markers name against a routed one; the last of eight rounds routed
+418 nets, 67 of them released held nets, and left no marker of the router
+and none of its checker between routed and held nets. A slew step then moves one buffer (``place8557``) to SLVT, and the
+release's own hold and fill stages run on the result; the hold stage swaps
+10 cells to RVT. No cell of release 1.0 moved or was removed, 8 were resized,
+and 376 nets have new wires, against the ECO's goal of at most 400
+(sign-off's ``frozen`` and ``goals`` counts). ``make background`` builds it
+into ``build/background``, and ``make background-handoff`` gathers the
+hand-off set of release 1.1 there, with the same files as above. The run
+record is ``runs/background_eco.rst``.
+
+Release 1.1 is commit ``10a66b7``, and it is signed off. Its hand-off set is
+the one that the release run of 2026-12-26 (``make signoff
+SIGNOFF_ARGS=--release`` on a fresh clone of that commit) gathered, 30 files
+with their SHA-1 in ``MANIFEST``, and that run's Liberty views are committed
+in ``views/background``. In that run the configuration
+``signoff/latur_sc_background.toml`` gave ``SIGNOFF PASS
+latur_sc_background`` with the release bars, every goal met, setup +4.33 ps
+at SS and hold +8.0 ps at FF (Latur-SC README, section Release 1.1 targets
+and results). That run rebuilt release 1.0 before the ECO. Rebuilds of
+release 1.0 have differed from one another in the orientation of a few cells
+and in some wiring, with the same netlist and, where they ran to the end,
+timing within 0.03 ps, so the GDS and
+SPEF of release 1.1 can differ from release 1.0's beyond the ECO's cells and
+nets: take the files of release 1.1 together, not as a patch on release
+1.0's.
 
 A stream whose BG fields are all 0 gives the same output on both releases.
 Release 1.0 ignores the field, so a source can send BG before the chip moves

@@ -104,9 +104,12 @@ Ports
      - south
      - job error flag, on the last beat of a job
 
-Every input other than ``rst_n`` is registered once before any logic.
-Every output comes straight from a register, except ``s_axis_tready`` and
-``m_axis_tvalid``, which are their registers ANDed with ``rst_n``. That path
+Every input other than ``rst_n`` reaches a register in the same cycle,
+through the handshake logic for ``s_axis_tvalid`` and ``m_axis_tready``, and
+is timed against the 330 ps input delay. No input other than ``rst_n``
+reaches an output in the same cycle. Every output comes straight from a
+register, except ``s_axis_tready`` and ``m_axis_tvalid``, which are their
+registers ANDed with ``rst_n``. That path
 from ``rst_n`` to both outputs is timed against the stream budgets, with 330
 ps of input delay on ``rst_n`` and 355 ps of output delay on the two ports.
 
@@ -166,7 +169,7 @@ beat and ``s_axis_tvalid`` until the beat is transferred, as AXI4-Stream
 requires. Gaps between beats are allowed anywhere, also inside a packet. All
 sixteen bytes of every beat are used.
 
-The block holds ``s_axis_tready`` low in these cases:
+These conditions stop the input stream:
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +191,11 @@ The block holds ``s_axis_tready`` low in these cases:
    * - the input register still holding a beat that the logic has not taken
      - any beat
 
+While ``rst_n`` is low, ``s_axis_tready`` is low at once. Each other
+condition holds the beat that waits in the block's two-beat input register,
+so ``s_axis_tready`` falls after at most one more beat of the stream has been
+accepted.
+
 The beats of a discarded packet are accepted as well, so the stream never
 stops on a malformed packet.
 
@@ -196,7 +204,9 @@ Geometry registers
 
 A FULL packet loads the geometry registers below, and they keep their values
 until the next FULL packet. A malformed FULL packet leaves no valid plane, and
-RECT packets are then discarded until a FULL packet is accepted whole. The
+RECT packets are then discarded until a FULL packet is accepted whole. A FULL
+packet that arrives while a tile is awaited is discarded at its first beat,
+whatever its later beats hold, and the plane stays as it was. The
 bit positions of the fields are given in the Latur-SC specification, section
 Configuration packet.
 
@@ -247,9 +257,12 @@ reaches a pixel, and only a look at the register can show it.
 Every configuration packet that is not discarded adds one job record with the
 header's C0, R0, W, H, reuse, and TB and TE (or those of the reused tile). A
 FULL packet with reuse set while no tile is held loads the plane and adds no
-job. The job queue holds 32 records. Reset clears the plane, the tile and the
-queue, so after reset no job is added until a FULL packet has loaded a plane
-and a configuration without reuse has brought a tile.
+job. The job queue holds 32 records. Beyond them, a few more configuration
+packets are accepted before ``s_axis_tready`` falls (the jobs being started
+and the beats in the input register), and their number is free. Reset clears
+the plane, the tile and the queue, so after reset no job is added until a
+FULL packet has loaded a plane and a configuration without reuse has brought
+a tile.
 
 Output stream
 =============
@@ -304,7 +317,7 @@ on the timing of either stream. Only the cycle in which a pixel leaves does.
      - Both words are pushed in the same cycle at one address, one per bank.
        The beat waits when either queue is full.
    * - a tile's first beat while a job still reads its half
-     - The beat waits (``s_axis_tready`` low) until every job of the old
+     - The beat is held in the input register until every job of the old
        tile has issued its last group and a newer configuration without reuse
        has been accepted. The tile then overwrites the half.
    * - a tile write while the other half is read
@@ -317,8 +330,11 @@ on the timing of either stream. Only the cycle in which a pixel leaves does.
      - Read reuse is off for the first group of each job, so no word of the
        earlier job is reused.
    * - back-to-back jobs on different halves
-     - The groups of the two jobs issue in order, without a bubble, and a
-       group never holds pixels of two jobs.
+     - The groups of the two jobs issue in order, and a group never holds
+       pixels of two jobs. The next job's first position takes 9 cycles to
+       compute, so the jobs issue without a bubble when each has at least 9
+       groups. A job of fewer groups, W = 0 or H = 0 included, still takes 9
+       cycles.
    * - ``m_axis_tready`` low for a long time
      - Issue stops at stage A when the pixel queue has no room, and no pixel
        is lost. The input goes on until a write queue, a half or the job
@@ -326,8 +342,9 @@ on the timing of either stream. Only the cycle in which a pixel leaves does.
    * - gaps on ``s_axis``
      - Started jobs go on. A job waits for its tile to be complete.
    * - a FULL packet while earlier jobs run
-     - Its header waits until every earlier job has issued its last group and
-       the walker and mappers are empty. Earlier jobs use the old plane.
+     - Its header waits in the input register until every earlier job has
+       issued its last group and the walker and mappers are empty. Earlier
+       jobs use the old plane.
    * - a FULL packet with a new BG while pixels of the old plane are in the
        issue registers, the gather network, the interpolators or the pixel
        queue
@@ -340,7 +357,7 @@ on the timing of either stream. Only the cycle in which a pixel leaves does.
      - The packet is discarded at once and ``background`` keeps the value of
        the plane whose job awaits the tile.
    * - a configuration packet while the job queue is full
-     - It waits until a job record leaves the queue.
+     - It waits in the input register until a job record leaves the queue.
 
 Reset
 =====
@@ -390,10 +407,13 @@ state that reset leaves.
      - ``s_axis_tready`` rises within 4 cycles after ``rst_n`` rises, and
        the beat is then accepted as the first beat of a packet.
 
-The block has one clock and one reset, so a reset always clears all of it. The
-volume-interface block need not be reset with it and may go on mid-packet.
-The rules above let the block recover on the next FULL packet and tile,
-without any help from the source.
+The block has one clock and one reset, so a reset always clears all of it.
+The receiver on ``m_axis`` must drop a job that it has partly received when
+the block is reset, and must forget every job sent before the reset, since
+the block loses them. Reset it with the block, or flush it. The source on
+``s_axis`` needs no reset: it need not be reset with the block and may go on
+mid-packet, and the rules above let the block recover on the next FULL packet
+and tile without any help from it.
 
 Scan
 ====

@@ -51,9 +51,9 @@ Data flow
 
 Work arrives as jobs. A job is one rectangle of output pixels of one plane,
 read from one tile of 8 beams by 8 elevations by 128 samples. The plane walker
-produces the Cartesian position of each pixel of the job in raster order. One
-group of ``LANES`` consecutive pixels enters the pipeline each cycle, and lane
-k of a group takes the k-th pixel of the group. A group can hold the end of
+produces the Cartesian position of each pixel of the job in raster order. At
+most one group of ``LANES`` consecutive pixels enters the pipeline each cycle,
+and lane k of a group takes the k-th pixel of the group. A group can hold the end of
 one row and the start of the next, but never pixels of two jobs. The
 geometry mapper of each
 lane turns the position into beam, elevation and range indices with 6-bit
@@ -366,11 +366,15 @@ to a job queue of 32 entries, except a FULL packet with reuse set while no
 tile is held, which loads the plane and adds no job. The queue is sized so that the rectangles of one
 tile, queued ahead of the next tile's configuration, cover the 513-cycle load
 of the next tile. While the queue is full, the next configuration packet is
-held with ``s_axis_tready`` low. Which beat of a FULL packet waits is free.
+held in the input register. Beyond the 32 records, a few more configuration
+packets are accepted before ``s_axis_tready`` falls (the job whose first
+position is being computed, the job ready to start, and the beats in the
+input register), and their number is free. Which beat of a FULL packet waits
+is free.
 
 A FULL packet changes the geometry registers that every lane uses, so its
-header beat is also held until every earlier job has issued its last group at
-stage A and the walker and mappers hold no pixel. The first job of a plane
+header beat is also held in the input register until every earlier job has
+issued its last group at stage A and the walker and mappers hold no pixel. The first job of a plane
 therefore starts after a short gap.
 
 Pixels of earlier jobs may still be in the address stage's issue registers,
@@ -397,7 +401,7 @@ released. A half is released when both of these hold:
   refer to the tile again, and
 * every job of the tile has issued its last group at stage A.
 
-The first beat of a tile packet is held (``s_axis_tready`` low) until its half
+The first beat of a tile packet is held in the input register until its half
 has been released. A tile is therefore never written into a half that a job
 still reads, and the half is never freed while a job that reuses it may still
 arrive.
@@ -405,12 +409,14 @@ arrive.
 Job start and end
 -----------------
 
-A job starts when its tile is complete and the previous job has issued its
-last group at stage A. A tile is complete when all its beats have been
-accepted and no word of its half is left in the write queues. Jobs that reuse
-a tile find it complete already. Back-to-back jobs issue without a bubble,
-since the walker computes the next job's first position while the current job
-runs.
+A job starts when its tile is complete, its first position has been
+computed and the previous job has issued its last group at stage A. A tile is
+complete when all its beats have been accepted and no word of its half is
+left in the write queues. Jobs that reuse a tile find it complete already.
+The next job's first position takes 9 cycles to compute and is computed while
+the current job runs, so back-to-back jobs issue without a bubble when each
+has at least 9 groups. A job of fewer groups, W = 0 or H = 0 included, still
+takes 9 cycles.
 
 The pixel at column c and row r of the plane has the position
 
@@ -765,7 +771,8 @@ that carries ``s_axis_tlast``.
    * - FULL packet with reuse set when no valid tile is held
      - the plane is loaded, and no job is added
    * - configuration while a tile packet is awaited
-     - discarded at once without waiting, the tile is still awaited
+     - discarded at once without waiting, whatever its later beats hold. The
+       plane stays as it was, and the tile is still awaited.
    * - tile packet that no job awaits
      - discarded
    * - tile packet with ``s_axis_tlast`` before beat 511
@@ -984,8 +991,15 @@ Throughput
 ==========
 
 Peak throughput is ``LANES`` pixels a cycle. The losses are lane conflicts,
-forced write cycles and tiles whose pixels take fewer cycles than the next
-tile's load. With the interleaved line order and four-word queues, about 125
+forced write cycles, tiles whose pixels take fewer cycles than the next
+tile's load, and jobs of fewer than 9 groups, each of which takes 9 cycles
+(section Job start and end). The tables of section Budget leave that last
+loss out. In the workload run the measured figures equal their bounds:
+0.968 pixels per lane cycle at one lane (sign-off bench) and 0.810 at two
+lanes (``scripts/two_lane_bench.sh``), both in the release run of commit
+``10a66b7``.
+
+With the interleaved line order and four-word queues, about 125
 forced write cycles a tile are expected when the lanes stay in one range-word
 parity, and fewer with read reuse.
 
