@@ -709,8 +709,8 @@ Write queues and forced writes
 
 Each bank has a write queue of four words, each with its address and 64 bits
 of data. A beat of a tile packet pushes one word into each bank of its pair.
-The input stream is held (``s_axis_tready`` low) only when a queue that the
-next beat needs is full.
+A tile beat is held in the input register while a queue that it needs is
+full.
 
 Reads win over writes. A queued word is written in any cycle in which its bank
 is not read. When a bank's queue is full, the next cycle is a forced write for
