@@ -202,9 +202,11 @@ Open:
   `0ca4dce29e20...`), on which its DRC seeds ran, is no longer on the build
   machine: the build folders of the release runs of `6d79d00` and
   `0be5276` were deleted from its cache on 2026-12-26 to make room for the
-  release run of release 1.1 (a copy of the `0be5276` run's hand-off set,
-  the first cut of release 1.1, is kept). `make signoff` rebuilds release
-  1.0, though not bit for bit (Known weaknesses).
+  release run of release 1.1. On 2026-12-27 the machine's build cache held
+  no build folder at all, so no release run's files are on it now, those of
+  the signed-off release runs of `6d79d00` and `10a66b7` and the copy of the
+  `0be5276` run's hand-off set included. `make signoff` rebuilds both
+  releases, though not bit for bit (Known weaknesses).
 
 ## Known weaknesses
 
