@@ -188,9 +188,9 @@ scratch sessions that hold every other wire as it is (``BG_ROUTE=hold``, the
 default), in rounds that also route each held net that the router's or its
 checker's markers name against a routed one; the last of eight rounds routed
 418 nets, 67 of them released held nets, and left no marker of the router
-and none of its checker between routed and held nets. A slew step then moves one buffer (``place8557``) to SLVT, and the
-release's own hold and fill stages run on the result; the hold stage swaps
-10 cells to RVT. No cell of release 1.0 moved or was removed, 8 were resized,
+and none of its checker between routed and held nets. A slew step then moves
+one buffer (``place8557``) to SLVT, and the release's own hold and fill
+stages run on the result; the hold stage swaps 10 cells to RVT. No cell of release 1.0 moved or was removed, 8 were resized,
 and 376 nets have new wires, against the ECO's goal of at most 400
 (sign-off's ``frozen`` and ``goals`` counts). ``make background`` builds it
 into ``build/background``, and ``make background-handoff`` gathers the
@@ -208,10 +208,9 @@ at SS and hold +8.0 ps at FF (Latur-SC README, section Release 1.1 targets
 and results). That run rebuilt release 1.0 before the ECO. Rebuilds of
 release 1.0 have differed from one another in the orientation of a few cells
 and in some wiring, with the same netlist and, where they ran to the end,
-timing within 0.03 ps, so the GDS and
-SPEF of release 1.1 can differ from release 1.0's beyond the ECO's cells and
-nets: take the files of release 1.1 together, not as a patch on release
-1.0's.
+timing within 0.03 ps, so the GDS and SPEF of release 1.1 can differ from
+release 1.0's beyond the ECO's cells and nets: take the files of release 1.1
+together, not as a patch on release 1.0's.
 
 A stream whose BG fields are all 0 gives the same output on both releases.
 Release 1.0 ignores the field, so a source can send BG before the chip moves
